@@ -588,13 +588,23 @@ hold of about 100 output flops within the 360 ps left inside the block.
 7.3 Clocking
 ------------
 
-The core_clk tree is built from the north pin. SRAM clock pins are taken off
-the macro tree and hung on the register tree after it is built, so that the
-read registers next to each macro see the same arrival as the macro. The
-solver-port flops are balanced to the mean arrival, because their 720 ps
-budgets leave about 360 ps inside the block after uncertainty and 5% OCV.
-Clock wires are estimated on M5. The ctrl_clk tree is small and local to the
-east band.
+The core_clk tree is built from the north pin with SLVT clock buffers
+(BUFx12, BUFx8 and BUFx4). Before the tree is built, every clock gate whose
+registers number more than 150, or spread over more than 50 um, is cloned:
+its registers are split by location, halving the longer side, and each
+group gets a copy of the gate at its centre, on the same clock, enable and
+test enable. A lane's gate then becomes about 16 gates of up to 150
+registers each, and the tree below each copy stays two or three buffers
+deep. The synthesized netlist keeps one gate for each enable.
+
+SRAM clock pins are taken off the tree before it is built. Afterwards each
+SRAM gets a copy of the driver of a register leaf of its own clock root
+(the clock, or the lane gate with its clones), chosen near the pin and near
+the clock's mean arrival, and the copy's input moves one tree level earlier
+or later where that brings the SRAM closer to the mean. The solver-port
+flops are balanced to the mean arrival, because their 720 ps budgets leave
+about 360 ps inside the block after uncertainty and 5% OCV. Clock wires are
+estimated on M5. The ctrl_clk tree is small and local to the east band.
 
 After the tree is built, every register on a port path that lies more than
 25 ps from its clock's mean arrival at some corner is moved to a leaf or

@@ -110,7 +110,7 @@ export SETUP_SLACK_MARGIN     = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(MME_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL           = $(MME_ROOT)/flow/post_cts.tcl
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 
 # ============================================================================
 # Routing

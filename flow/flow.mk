@@ -6,7 +6,7 @@ MME_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME  ?= /opt/orfs/flow
 FLOW_BUILD ?= $(MME_ROOT)/build/flow
 FLOW_CORES ?= 6
-FLOW_VARIANT ?= base
+FLOW_VARIANT ?= a0
 
 # RTL file list: every unit in rtl/, never the simulation models below it
 RTL_FILES ?= $(sort $(wildcard $(MME_ROOT)/rtl/*.sv))

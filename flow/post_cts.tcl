@@ -5,51 +5,6 @@
 global sram_clock_nets tree_roots
 
 # ============================================================================
-# SRAM clock pins on the register tree
-# ============================================================================
-
-# Each SRAM takes the leaf net of the nearest register whose clock comes
-# from the SRAM's own clock root through tree buffers only, so the SRAM is
-# clocked with the registers around it and never behind a clock gate.
-array unset tree_roots
-set block [ord::get_db_block]
-set clock_leaves {}
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    if {$net ne "NULL"} {
-        dict lappend clock_leaves [tree_root $net] [list {*}[$inst getLocation] $net]
-    }
-}
-
-dict for {name root} $sram_clock_nets {
-    set inst  [$block findInst $name]
-    set box   [[$inst findITerm clk] getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best_net ""
-    set best_distance ""
-    if {![dict exists $clock_leaves $root]} {
-        utl::error FLW 9503 "no register is clocked from $root, the clock of SRAM $name"
-    }
-    foreach leaf [dict get $clock_leaves $root] {
-        lassign $leaf x y net
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best_distance eq "" || $distance < $best_distance} {
-            set best_distance $distance
-            set best_net $net
-        }
-    }
-    if {$best_net eq ""} {
-        utl::error FLW 9502 "no register leaf found for SRAM $name"
-    }
-    [$inst findITerm clk] connect $best_net
-    puts "post_cts: $name clocked from [$best_net getName]"
-}
-
-# ============================================================================
 # Port registers at the mean arrival
 # ============================================================================
 
@@ -61,6 +16,206 @@ dict for {name root} $sram_clock_nets {
 set ::clock_tree_built 1
 estimate_parasitics -placement
 source $::env(MME_ROOT)/flow/port_clock_balance.tcl
+
+# ============================================================================
+# SRAM clock pins on the register tree
+# ============================================================================
+
+# Each SRAM is clocked from its own clock root (the clock, or the clock gate
+# that the RTL puts it behind, with that gate's clones) by a copy of the
+# driver of a register leaf net that the tree builder made. The leaf is
+# chosen within reach of the SRAM's clock pin for its registers' mean
+# latency near the clock's mean plus 0.5 ps per um, since the stub from the
+# copy to the pin comes on top (run r10, first trees: a leaf 58 um away put
+# an SRAM 72 ps late at SS). An SRAM clock pin loads as much as 40 register
+# clock pins, so it gets a buffer of its own beside the leaf's driver: hung
+# on the leaf itself, it slowed that leaf and its registers (run r09, SRAMs
+# up to 94 ps from the mean at FF).
+array unset tree_roots
+set root_clock [dict create]
+dict for {iterm clock} $register_clock {
+    dict set root_clock [tree_root [$iterm getNet]] $clock
+}
+set sram_number 0
+dict for {name root} $sram_clock_nets {
+    set inst  [$block findInst $name]
+    set pin   [$inst findITerm clk]
+    set box   [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {![dict exists $root_clock $root]} {
+        utl::error FLW 9503 "no register is clocked from $root, the clock of SRAM $name"
+    }
+    set clock [dict get $root_clock $root]
+    set best_net   ""
+    set best_score ""
+    foreach reach [list $leaf_reach [expr {4 * $leaf_reach}]] {
+        dict for {net place} $leaf_place {
+            if {[dict get $leaf_root $net] ne $root} {
+                continue
+            }
+            lassign $place net_x net_y
+            set distance [expr {(abs($net_x - $pin_x) + abs($net_y - $pin_y)) / double($dbu)}]
+            if {$distance > $reach} {
+                continue
+            }
+            set offset [offset_from_mean [dict get $leaf_mean $net] $clock]
+            if {$offset eq ""} {
+                continue
+            }
+            set score [expr {$offset + 0.5 * $distance}]
+            if {$best_score eq "" || $score < $best_score} {
+                set best_score $score
+                set best_net   $net
+                set best_offset $offset
+                set best_distance $distance
+            }
+        }
+        if {$best_net ne ""} {
+            break
+        }
+    }
+    if {$best_net eq ""} {
+        utl::error FLW 9502 "no register leaf found for SRAM $name"
+    }
+    set driver ""
+    foreach iterm [$best_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    set input_net ""
+    if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]]} {
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set input_net [$iterm getNet]
+            }
+        }
+    }
+    if {$input_net eq ""} {
+        # A leaf driven by a clock gate or a port: the SRAM shares the leaf.
+        $pin connect $best_net
+        puts [format "post_cts: %s clocked from %s (%.1f ps from the mean, %.1f um)" \
+            $name [$best_net getName] $best_offset $best_distance]
+        continue
+    }
+    incr sram_number
+    set buffer [odb::dbInst_create $block [$driver getMaster] "sram_clock_buffer_$sram_number"]
+    set net    [odb::dbNet_create $block "sram_clock_$sram_number"]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $input_net
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $net
+        }
+    }
+    $pin connect $net
+    lassign [$driver getLocation] driver_x driver_y
+    $buffer setLocation $driver_x $driver_y
+    $buffer setPlacementStatus PLACED
+    puts [format "post_cts: %s clocked by %s beside the driver of %s (%.1f ps from the mean, %.1f um)" \
+        $name [$buffer getName] [$best_net getName] $best_offset $best_distance]
+}
+
+# The SRAM's own buffer, its pin load and the stub to the pin come on top
+# of the leaf's arrival (run r10, first tree: SRAMs up to 73 ps late at SS).
+# Each SRAM's clock pin is timed with its buffer in place. One that is more
+# than 20 ps from its clock's mean at some corner has its buffer's input
+# moved one tree level earlier (late) or later (early), and keeps the move
+# only if the worst offset over the corners falls.
+proc sram_offset {name clock} {
+    global clock_means
+    sta::worst_slack_cmd max
+    set pin   [get_pins $name/clk]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times $clock]} {
+        return ""
+    }
+    set worst 0.0
+    set signed 0.0
+    dict for {corner mean} [dict get $clock_means $clock] {
+        if {![dict exists $times $clock $corner]} {
+            return ""
+        }
+        set offset [expr {[dict get $times $clock $corner] * 1e12 - $mean}]
+        if {abs($offset) > abs($worst)} {
+            set worst $offset
+        }
+    }
+    return $worst
+}
+
+proc buffer_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+estimate_parasitics -placement
+for {set number 1} {$number <= $sram_number} {incr number} {
+    set buffer [$block findInst "sram_clock_buffer_$number"]
+    set net    [$block findNet "sram_clock_$number"]
+    set sram   ""
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set sram [[$iterm getInst] getName]
+        }
+    }
+    set input  [buffer_input $buffer]
+    set parent [$input getNet]
+    set clock  [dict get $root_clock [tree_root $parent]]
+    set offset [sram_offset $sram $clock]
+    if {$offset eq "" || abs($offset) <= 20.0} {
+        continue
+    }
+    # Late: the net that drives the parent's driver. Early: a leaf that the
+    # parent drives.
+    set target ""
+    if {$offset > 0} {
+        foreach iterm [$parent getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                set upper [buffer_input [$iterm getInst]]
+                if {$upper ne ""} {
+                    set target [$upper getNet]
+                }
+            }
+        }
+    } else {
+        foreach iterm [$parent getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && $inst ne $buffer && [regexp {^BUF} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        set target [$output getNet]
+                    }
+                }
+                break
+            }
+        }
+    }
+    if {$target eq "" || $target eq "NULL"} {
+        puts [format "post_cts: %s stays %.1f ps from the mean, no other tree level" $sram $offset]
+        continue
+    }
+    $input disconnect
+    $input connect $target
+    estimate_parasitics -placement
+    set moved [sram_offset $sram $clock]
+    if {$moved ne "" && abs($moved) < abs($offset)} {
+        puts [format "post_cts: %s from %.1f to %.1f ps from the mean, buffer on %s" \
+            $sram $offset $moved [$target getName]]
+    } else {
+        $input disconnect
+        $input connect $parent
+        estimate_parasitics -placement
+        puts [format "post_cts: %s stays %.1f ps from the mean (%s would give %s ps)" \
+            $sram $offset [$target getName] $moved]
+    }
+}
 
 # ============================================================================
 # Constraints against the built tree

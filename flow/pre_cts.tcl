@@ -32,6 +32,9 @@ proc tree_root {net} {
             }
         }
     }
+    # A clone of a clock gate clocks the same registers' peers: its nets
+    # belong to the original gate's root.
+    regsub {_clone[0-9]+$} $root {} root
     set tree_roots($name) $root
     return $root
 }
@@ -50,3 +53,124 @@ foreach inst [[ord::get_db_block] getInsts] {
     $clock_pin disconnect
 }
 puts "pre_cts: [dict size $sram_clock_nets] SRAM clock pins held back from the tree"
+
+# ============================================================================
+# Clock gate clones
+# ============================================================================
+
+# A lane's clock gate drives about 1,150 registers spread over the height
+# of the core, and the tree below one gate was the longest branch of run
+# r09 (lane 3 up to 619 ps at SS, against 452 ps for the earliest
+# register). Each gate whose registers are many or far apart is cloned:
+# its registers are split by location, halving the longer side, until a
+# group holds at most MME_GATE_SINKS registers within MME_GATE_SPAN_UM, and
+# every further group gets a copy of the gate at its centre, on the same
+# clock, enable and test enable. The clones are sinks of the tree above the
+# gates like the original.
+set gate_sinks [expr {[info exists ::env(MME_GATE_SINKS)] ? $::env(MME_GATE_SINKS) : 150}]
+set gate_span  [expr {[info exists ::env(MME_GATE_SPAN_UM)] ? $::env(MME_GATE_SPAN_UM) : 50.0}]
+
+proc gate_groups {sinks limit span dbu} {
+    set xs {}
+    set ys {}
+    foreach sink $sinks {
+        lassign $sink iterm x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set width  [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    # Groups under 32 registers are not split for their span, so that a
+    # few registers far from the rest do not each get a gate.
+    if {[llength $sinks] <= $limit && (max($width, $height) <= $span || [llength $sinks] < 32)} {
+        return [list $sinks]
+    }
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $index $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [gate_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span $dbu] \
+                   [gate_groups [lrange $sorted $half end] $limit $span $dbu]]
+}
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set gates  {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set cloned 0
+set clones 0
+foreach gate $gates {
+    set output [$gate findITerm GCLK]
+    set net    [$output getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set sinks {}
+    set plain 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+            set plain 0
+            break
+        }
+        lassign [$inst getLocation] x y
+        lappend sinks [list $iterm $x $y]
+    }
+    if {!$plain} {
+        puts "pre_cts: [$gate getName] drives more than registers, not cloned"
+        continue
+    }
+    if {[llength $sinks] == 0} {
+        continue
+    }
+    set groups [gate_groups $sinks $gate_sinks $gate_span $dbu]
+    if {[llength $groups] < 2} {
+        continue
+    }
+    incr cloned
+    set number 0
+    foreach group $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+            lassign $sink iterm x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set centre_x [expr {$sum_x / [llength $group]}]
+        set centre_y [expr {$sum_y / [llength $group]}]
+        if {$number == 0} {
+            # The original gate serves the first group from its centre.
+            $gate setLocation $centre_x $centre_y
+            incr number
+            continue
+        }
+        set name  "[$gate getName]_clone$number"
+        set clone [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach iterm [$gate getITerms] {
+            if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+        set clone_net [odb::dbNet_create $block "[$net getName]_clone$number"]
+        $clone_net setSigType CLOCK
+        [$clone findITerm GCLK] connect $clone_net
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $clone_net
+        }
+        $clone setLocation $centre_x $centre_y
+        $clone setPlacementStatus PLACED
+        incr number
+        incr clones
+    }
+}
+puts "pre_cts: $cloned clock gates cloned into $clones more gates (at most $gate_sinks registers within $gate_span um each)"

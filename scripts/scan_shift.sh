@@ -15,7 +15,7 @@ fail() {
 }
 
 # Inputs
-database="${1:-${SCAN_ODB:-build/flow/results/asap7/mme/base/6_final.odb}}"
+database="${1:-${SCAN_ODB:-build/flow/results/asap7/mme/a0/6_final.odb}}"
 edit="${SCAN_EDIT:-}"
 stem="$(basename "$database" .odb)"
 if [ -n "$edit" ]; then

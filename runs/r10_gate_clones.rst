@@ -1,0 +1,104 @@
+.. ==========================================================================
+.. r10_gate_clones.rst : clock gate clones and SLVT clock buffers in A0
+.. ==========================================================================
+
+===========================================================
+Run r10: clock gate clones and SLVT clock buffers in A0
+===========================================================
+
+1 Cause
+=======
+
+Run r09's own clock check missed on every core_clk figure (insertion 619 ps
+at SS, skew 167 ps at SS and 145 ps at FF, SRAMs 68 and 94 ps from the
+mean). A scratch timing session on r09's tree database (placement
+parasitics, slow corner) read, for every clock gate, the arrival at its
+clock pin and at its registers:
+
+======================== ========== ========== =================== ================
+gate                     registers  gate clock registers (ps)      register spread
+======================== ========== ========== =================== ================
+lane 0                   1,154      253 ps     435 to 514          116..279 x 2..166 um
+lane 3                   1,146      252 ps     426 to 619          208..329 x 2..165 um
+trig set 0               581        323 ps     431 to 475          226..313 x 108..138 um
+probe data               128        332 ps     456 to 460          31..104 x 28..82 um
+LU context (126 gates)   32 or 64   354 to 448 434 to 532          up to 30 x 35 um
+======================== ========== ========== =================== ================
+
+Each lane's one gate drives about 1,150 registers spread over the whole
+height of the core, four or five buffer levels deep, and it is the longest
+branch. The tree builder then delays every other branch towards it: the
+free registers sat 13 buffers below the clock pin, and the LU gates got
+their clock 100 to 200 ps after the lane gates. The ten SRAM clock pins,
+hung on a register leaf each, loaded those leaves with 25 fF apiece.
+
+2 Changes
+=========
+
+All in the clock tree stage (flow/pre_cts.tcl, flow/post_cts.tcl,
+flow/config.mk):
+
+- Clock gates with more than 150 registers, or registers spread over more
+  than 50 um, are cloned before the tree is built: the registers are split
+  by location, halving the longer side (groups under 32 are not split for
+  their span), and every further group gets a copy of the gate at its
+  centre on the same clock, enable and test enable. 18 gates got 80 clones.
+  The clones count as their gate's root wherever the stage looks for a
+  register's clock root.
+- The tree is built from SLVT buffers (BUFx12, BUFx8, BUFx4) instead of LVT.
+- Each SRAM gets a copy of the driver of the chosen leaf, fed from the same
+  net, instead of a place on the leaf. The leaf is chosen for its mean
+  latency near the clock mean plus 0.5 ps per um from the SRAM's clock
+  pin. An SRAM still more than 20 ps from the mean then has the copy's input
+  moved one tree level earlier or later, kept only if the SRAM comes closer.
+
+3 Runs
+======
+
+The clock tree stage was run four times from r09's placement in the flow
+variant ``a0t`` (``make do-cts`` in ORFS with 2 threads, beside r09's
+detailed routing), each about 15 to 19 minutes. The first run had the
+clones (111 of them, the span rule still splitting small groups) and SLVT
+buffers; the second added the rule for small groups; the third searched
+the SRAM leaves among the clones too, and was stopped for the fourth, which
+weighs the SRAM stub at 0.5 ps per um. The own check
+(scripts/final_checks.tcl, placement parasitics, clock wires on M5) gave:
+
+================================ ============ ============ ============
+figure                           r09          r10, first   r10, fourth
+================================ ============ ============ ============
+core_clk insertion SS min/mean/max 452/486/619 326/363/406 316/370/411
+core_clk skew SS                 167.0 ps     79.2 ps      95.0 ps
+core_clk skew FF                 145.0 ps     48.1 ps      58.2 ps
+core_clk insertion FF max        411 ps       252 ps       257 ps
+SRAM offset SS / FF              68.4 / 94.5  140.1 / 129.3 40.3 / 31.7
+utilization                      50.9%        51.0%        50.9%
+SLVT share                       4.7%         6.9%         6.8%
+setup WNS SS                     +1.3 ps      -1.0 ps      -1.1 ps
+hold WNS after repair            +18.6 ps     +17.8 ps     +14.6 ps
+================================ ============ ============ ============
+
+In the first run the SRAMs of the lanes could only take leaves under the
+original lane gate, up to 145 um away, which is why their offset grew. The
+fourth run's log::
+
+  pre_cts: 18 clock gates cloned into 80 more gates (at most 150 registers within 50.0 um each)
+  port_clock_balance: 611 port registers, 1 moved, 0 left outside 25.0 ps
+  post_cts: lane\[3\].u_lane.u_bank0.u_macro from -26.6 to 4.4 ps from the mean, buffer on clknet_1_1__leaf_lane\[3\].u_lane.lane_clk_clone15
+  post_cts: hold pass 2 worst slack 14.6 ps
+
+Skew and the SRAM offsets now meet the own check at both corners, and no
+port register is left outside the 25 ps window (r09 left the 64 probe data
+registers at 26 to 29 ps). The insertion delay at SS still misses: the
+latest registers arrive at 411 ps against 333 ps. The setup miss of 1.1 ps
+is at placement parasitics, before global-route repair. The hold repair
+stopped at +14.6 ps, under its 20 ps margin, because a third pass gained
+nothing.
+
+4 Decision
+==========
+
+The clock tree stage of r10 replaces r09's. Run r09 is routed and taken
+through the whole sign-off run with the tree stage of commit b9a0a35,
+because its detailed routing was already under way; the next route of A0
+starts from r10's tree. The insertion delay at SS stays open.
