@@ -120,7 +120,7 @@ power-sources:
 SIGNOFF_STEPS ?= signoff-run scan-shift reset-x final-checks
 
 signoff-run:
-	$(SIGNOFF) run signoff/mme.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff
+	$(SIGNOFF) run signoff/mme.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mme
 
 signoff:
 	$(MAKE) --no-print-directory finish

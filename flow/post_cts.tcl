@@ -223,6 +223,64 @@ for {set number 1} {$number <= $sram_number} {incr number} {
 
 # Port budgets count from the mean clock arrival, which exists only now.
 read_sdc $::env(MME_FUNC_SDC)
+
+# ============================================================================
+# Scan ports and the scan enable
+# ============================================================================
+
+# The scan ports are joined to their chain ends after the flow has buffered
+# the ports, so each scan port that meets a register or gate directly gets
+# a buffer of its own beside its pin (run r09's sign-off: 16 scan ports
+# with no buffer between port and logic).
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {![string match scan_* [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set net [$bterm getNet]
+    set plain 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            set plain 1
+        }
+    }
+    if {!$plain} {
+        continue
+    }
+    incr port_buffers
+    set buffer [odb::dbInst_create $block $port_buffer_master "scan_port_buffer_$port_buffers"]
+    set inner  [odb::dbNet_create $block "scan_port_net_$port_buffers"]
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $inner
+    } else {
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm Y] connect $net
+    }
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+}
+puts "post_cts: $port_buffers scan ports buffered"
+
+# The mission-mode SDC holds scan_en at 0, and the repair never buffers a
+# net under case analysis, so in run r09 one net drove the scan enable of
+# all 20,000 scan flops (835 ns of slew at sign-off). The case analysis is
+# lifted for one design repair, which builds the enable's buffer tree, and
+# set again.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 
 # ============================================================================

@@ -108,6 +108,118 @@ utilization (cells, taps, macros)  54.2%        51.0%
 SLVT share                         4.8%         4.8%
 ================================== ============ ============
 
-The A0 outline meets the 51% target after routing repair. Detailed routing
-of this database, with the swap file in place and the first iteration's
-violation report read before it goes on, is the next step.
+The A0 outline meets the 51% target after routing repair.
+
+5 Detailed routing
+==================
+
+Detailed routing of the global-route database (``make -f flow/flow.mk route
+FLOW_VARIANT=a0 FLOW_CORES=10``, alone on the machine apart from runs of the
+clock tree stage with 2 threads, flow of commit 7a5caf8) took 2 h 28 min,
+with a peak of 48.9 GB, 24 GB of swap beside the 47 GB of memory. The
+violations after each iteration were:
+
+========= ====== ===== ===== ==== == == == = = =
+iteration 0      1     2     3    4  5  6  7 8
+========= ====== ===== ===== ==== == == == = = =
+left      56,249 8,557 6,785 292  43 16 7  2 0
+========= ====== ===== ===== ==== == == == = = =
+
+Iteration 0 had 56,249, most on M2 (19,062 end-of-line keep-out, 10,243
+recheck, 4,830 shorts, 3,354 end-of-line) and M3; iteration 8 left none.
+The routed wire is 950,012 um with 1,625,204 vias, none on M8 or M9.
+
+6 Finishing
+===========
+
+``make -f flow/flow.mk finish`` (no density fill on this platform,
+extraction, final report, GDS) took about 15 minutes. The flow's final
+report read setup -32.0 ps (TNS -121.9 ps) at SS on u_asm.sum_pass to
+u_asm.pair_sum[51], and hold -6.6 ps at FF on the input shaft_torque[3].
+The picture runs/mme_r09_route.png shows the routed layout.
+
+7 Sign-off
+==========
+
+``make signoff SIGNOFF_FLAGS=--record`` ran whole on this layout (finishing
+stage up to date, then the four steps) and ended "2 passed, 2 failed". The
+sign-off run took 35 minutes (2,117 s for the routing group):
+
+::
+
+  SIGNOFF FAIL mme (not signed off): 22 passed; failed: power, ir, slack,
+  clocks, electrical, sdc; not applicable: frozen, antenna, rebuilt, levels,
+  faults, record
+
+Passed: lock, size, placement, structure, bench, design, grid, equiv,
+coverage, gatesim (24 of 24), mutants, crossings, lvs (metal and vias traced
+to the cells' pins; the kit has no device-level deck), parasitics, corners,
+macros, drc (0 violations on 116 of the die's 578 windows; 66,707 markers in
+17 rules that stock blocks break too), rtl, exceptions, constrained,
+routing (0 router violations) and goals. The misses:
+
+=========== ===================================================================
+check       result and cause
+=========== ===================================================================
+slack       setup -32.0 ps at SS in func, 6 of 40,620 endpoints (TNS -122 ps),
+            u_asm.sum_pass to u_asm.pair_sum[51]; hold -0.9 ps at SS and FF in
+            both modes, scan_in[25] to u_ctrl.ctrl_rdata[11]/SI
+electrical  slew on about 20,100 pins in every mode and corner, worst 835 ns at
+            SS on scan enable pins: the scan enable is one unbuffered net,
+            because the mission SDC's case analysis keeps the repair off it;
+            16 scan ports meet logic with no buffer
+clocks      clock-pin slew 299.6 ps at TT (limit 60) on one pin,
+            lane[3].u_lane.pin_ce[0]; not yet read
+power       the workload ran the control clock at the bench's 1.3 ns, faster
+            than the 10 ns that the func mode signs off, so no power was
+            computed
+ir          not run, for want of the workload's power
+sdc         the scan ports have no budget in func (pending, a limit gap)
+=========== ===================================================================
+
+The figures written by the record are in runs/signoff.csv (setup slack
+-0.032 ns, hold slack -0.0009 ns, wire 950,012 um, cell area 21,200.9 um2).
+Sign-off read a clock latency of 457 ps and a skew of 140 ps, and the port
+registers within 32.6 ps of the mean. The project's own steps: the scan
+shift passed all 26 chains on the final database, the four-state reset
+check passed, and scripts/final_checks.tcl (extracted parasitics) failed six
+items:
+
+::
+
+  PASS  utilization                  51.0 %
+  PASS  slvt_share                   4.8 %
+  FAIL  core_clk_slow_insertion      413.1/456.6/553.0 ps       max <= 333 ps
+  FAIL  core_clk_slow_skew           139.9 ps                   <= 111 ps
+  FAIL  core_clk_slow_sram_insertion 448.0/472.4/496.5 ps       max <= 333 ps
+  PASS  core_clk_slow_sram_offset    39.9 ps                    <= 55.5 ps
+  FAIL  core_clk_fast_insertion      242.6/264.1/356.1 ps       max <= 333 ps
+  FAIL  core_clk_fast_skew           113.6 ps                   <= 111 ps
+  FAIL  core_clk_fast_sram_offset    64.6 ps                    <= 55.5 ps
+
+The clock figures are those of r09's tree, which run r10 replaces. The scan
+enable's buffer tree, the scan port buffers and the power workload's
+control clock are mended for the next layout (run r10 and
+signoff/mme.toml); the setup and hold misses want a scripted repair on the
+routed database, which has not been written.
+
+8 Power and IR drop after the mends
+===================================
+
+With the workload's control clock at 10 ns (``test=workload +ctrl_ns=10``)
+and the bump feed points regenerated from the A0 floorplan by ``make
+power-sources`` (56 VDD and 80 VSS points; the committed ones had come from
+the trial outline and missed the A0 straps), ``signoff run signoff/mme.toml
+--only power,ir`` on r09's routed layout passed both:
+
+::
+
+  PASS  power        4 of 4 items passed
+  PASS  ir           2 of 2 items passed
+  figures: power_mw=67.593 (macros 43.6, clock 11.6, leakage 1.5 mW)
+           ir_drop_pct=1.59, ir_drop_mv=11.1
+
+The activity window was 245,264 to 271,296 ns of the slower run. The SRAMs'
+power is only what their Liberty states, so power and drop are estimates.
+This partial run does not replace the whole run of section 7, whose record
+in runs/signoff.csv stands.

@@ -64,19 +64,19 @@ the SRAM leaves among the clones too, and was stopped for the fourth, which
 weighs the SRAM stub at 0.5 ps per um. The own check
 (scripts/final_checks.tcl, placement parasitics, clock wires on M5) gave:
 
-================================ ============ ============ ============
-figure                           r09          r10, first   r10, fourth
-================================ ============ ============ ============
-core_clk insertion SS min/mean/max 452/486/619 326/363/406 316/370/411
-core_clk skew SS                 167.0 ps     79.2 ps      95.0 ps
-core_clk skew FF                 145.0 ps     48.1 ps      58.2 ps
-core_clk insertion FF max        411 ps       252 ps       257 ps
-SRAM offset SS / FF              68.4 / 94.5  140.1 / 129.3 40.3 / 31.7
-utilization                      50.9%        51.0%        50.9%
-SLVT share                       4.7%         6.9%         6.8%
-setup WNS SS                     +1.3 ps      -1.0 ps      -1.1 ps
-hold WNS after repair            +18.6 ps     +17.8 ps     +14.6 ps
-================================ ============ ============ ============
+================================ ============= ============= =============
+figure                           r09           r10, first    r10, fourth
+================================ ============= ============= =============
+insertion SS min/mean/max (ps)   452/486/619   326/363/406   316/370/411
+core_clk skew SS                 167.0 ps      79.2 ps       95.0 ps
+core_clk skew FF                 145.0 ps      48.1 ps       58.2 ps
+core_clk insertion FF max        411 ps        252 ps        257 ps
+SRAM offset SS / FF (ps)         68.4 / 94.5   140.1 / 129.3 40.3 / 31.7
+utilization                      50.9%         51.0%         50.9%
+SLVT share                       4.7%          6.9%          6.8%
+setup WNS SS                     +1.3 ps       -1.0 ps       -1.1 ps
+hold WNS after repair            +18.6 ps      +17.8 ps      +14.6 ps
+================================ ============= ============= =============
 
 In the first run the SRAMs of the lanes could only take leaves under the
 original lane gate, up to 145 um away, which is why their offset grew. The
@@ -95,10 +95,54 @@ is at placement parasitics, before global-route repair. The hold repair
 stopped at +14.6 ps, under its 20 ps margin, because a third pass gained
 nothing.
 
-4 Decision
+4 Global routing
+================
+
+Global routing of the fourth tree (``make do-grt`` in ORFS, 3 threads,
+34 minutes beside r09's detailed routing and finishing stage) had no
+overflow, with M2 at 36.94% and 1,199,267 um of wire, as in r09. Its
+repair inserted 215 hold buffers and resized 44 cells; the flow's metrics
+after repair read (global-route parasitics):
+
+================================== ============ ============
+figure                             r09          r10
+================================== ============ ============
+setup worst slack, metric          -9.5 ps      +1.3 ps
+hold worst slack, metric           +20.0 ps     +20.0 ps
+instances                          160,370      160,037
+instance area                      27,739 um2   27,717 um2
+================================== ============ ============
+
+The setup repair's own log ended its passes at -13.1 ps on
+u_trig.s1_address[3] before the last placement and estimate. r10 is ready
+for detailed routing; it has not been routed.
+
+5 Scan enable and scan ports
+============================
+
+r09's sign-off run (its record, section 7) found the scan enable unbuffered
+(835 ns of slew on 20,000 scan enable pins) and 16 scan ports that meet logic
+with no buffer. The tree stage now gives every scan port that meets logic
+directly a BUFx4 beside its pin, and lifts the mission SDC's case analysis
+on scan_en for one design repair, which builds the enable's buffer tree,
+before setting it again. A fifth tree stage run from r09's placement, with
+these additions and otherwise as the fourth, logged::
+
+  post_cts: 42 scan ports buffered
+  [INFO RSZ-0038] Inserted 395 buffers in 5 nets.
+  post_cts: hold pass 2 worst slack 14.6 ps
+
+Its global routing (``make do-grt``, 4 threads, 19 minutes) had no overflow,
+M2 at 37.13%, 1,202,279 um of wire, 160,486 instances and 27,863 um2 of
+instance area; the flow's metrics after repair read setup -2.7 ps and hold
++20.0 ps. The own clock check was not run on the fifth tree; the fourth
+tree's figures above stand for the clock tree itself, which the additions
+do not touch.
+
+6 Decision
 ==========
 
-The clock tree stage of r10 replaces r09's. Run r09 is routed and taken
+The clock tree stage of r10 (fifth run) replaces r09's. Run r09 is routed and taken
 through the whole sign-off run with the tree stage of commit b9a0a35,
 because its detailed routing was already under way; the next route of A0
 starts from r10's tree. The insertion delay at SS stays open.

@@ -13,8 +13,8 @@ Every run of the flow that decided something is listed below, with its
 record. Slacks are at the slow corner (setup) and the fast corner (hold), in
 picoseconds, with ideal clocks and placement parasitics up to detailed
 placement, and with the built tree after it (placement or global-route
-parasitics). No run has finished detailed routing, so no DRC count exists
-yet. Run r09's placement figures are in its record. Area is the standard-cell area without taps and fill.
+parasitics), and extracted at sign-off for r09's routed layout. Run r09's
+placement figures are in its record. Area is the standard-cell area without taps and fill.
 
 ===== ========================= ================ ============ ========== ======= ======== ==== ============
 run   what                      stage reached    WNS          TNS        hold    overflow DRC  area (um2)
@@ -27,6 +27,8 @@ r06   ready pin flop alone      detailed place   -59.2        -11,897    -10.5  
 r07   first tree on r06         clock tree       +1.5         0          -54.9   --       --   --
 r08   trial outline, repaired   global route     +1.4         0          +20.0   0        --   21,226
 r09   A0 outline 330 x 165 um   global route     +0.8         0          +20.0   0        --   21,201
+r09   A0 routed to GDS          sign-off run     -32.0        -122       -0.9    0        0    21,201
+r10   gate clones, SLVT tree    global route     -2.7         --         +20.0   0        --   --
 ===== ========================= ================ ============ ========== ======= ======== ==== ============
 
 Run r05 is the mutant check of the bench, with no flow run. Run r08's
@@ -34,7 +36,12 @@ detailed routing was killed for memory in its first iteration and was
 started again (runs/r08_first_route.rst). The records are
 r01_first_synthesis.rst, r02_blanket_crossing_bound.rst,
 r03_trial_placement.rst, r04_placement_a0.rst, r05_mutants.rst,
-r06_ready_pin_flop.rst, r07_first_clock_tree.rst, r08_first_route.rst and
-r09_a0_outline.rst.
+r06_ready_pin_flop.rst, r07_first_clock_tree.rst, r08_first_route.rst,
+r09_a0_outline.rst (with its detailed routing, finishing and the whole
+sign-off run) and r10_gate_clones.rst. Run r09's sign-off row gives
+sign-off's extracted slacks; its DRC count is sign-off's on the windows that
+the deck ran (section 7 of its record). Run r10's figures are the flow's
+metrics after global-route repair of its fifth tree stage run.
 The layout picture mme_a0_place.png shows run r06, and
-mme_r08_global_route.png shows run r08 after global routing.
+mme_r08_global_route.png shows run r08 after global routing, and
+mme_r09_route.png shows run r09 after detailed routing.

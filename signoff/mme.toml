@@ -57,9 +57,10 @@ reason = "scan flops are swapped in and chains are stitched after placement"
 # ----------------------------------------------------------------------------
 
 # The workload run's sustained traffic, eight machines a step at full rate,
-# between the two times that the bench prints
+# between the two times that the bench prints. The bench's control clock is
+# run at the 10 ns that the func mode signs off, not its default 1.3 ns.
 [power]
-workload = "test=workload"
+workload = "test=workload +ctrl_ns=10"
 from_ns  = "traffic_start_ns"
 to_ns    = "traffic_end_ns"
 
