@@ -107,6 +107,11 @@ export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/scan_chains.txt
 
 export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 0
+# Routed wires read more slew than global route's estimate: on run r10's
+# layout, long ctrl-to-core crossing nets reached 380.9 ps against the
+# 320 ps limit at SS after repair on global-route parasitics. Design repair
+# in placement and after global route aims 25% under the limit.
+export SLEW_MARGIN            = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(MME_ROOT)/flow/pre_cts.tcl
 export POST_CTS_TCL           = $(MME_ROOT)/flow/post_cts.tcl
