@@ -52,14 +52,14 @@ row  failing case                             severity fix                      
      count to about 7,000.                             synthesis (run r01) had 19,343 core flops,   through all 26 chains (scripts/scan_shift.sh)
                                                        which gives 26 chains.                       on the databases of runs r06, r07 and r09
                                                                                                     (global route), and on the routed
-                                                                                                    databases of runs r09 and r11
+                                                                                                    databases of runs r09, r11 and r12
 8    MX on the north bank row left the read   high     North row R0 or MY, south row MX or R180;    floorplan check of orientations and the
      pins at the core edge and a 10.5 um               mirrored column pairs share a 16 um          channel; first placement's layout picture
      lane strip.                                       channel; lane strip 26.5 um, 81 um in the    (runs/)
                                                        A0 outline (run r09).
 9    Eight banks put 2.6 W/mm2 into the lane  medium   Bumps fed as strap points under their        sign-off's ir check on the routed layout
-     band, an estimated 3.5% drop per rail.            16 um pads; M8 and M9 widened over the       of run r11 with the feed points of
-                                                       bank rows.                                   scripts/bump_sources.tcl: 1.61% worst
+     band, an estimated 3.5% drop per rail.            16 um pads; M8 and M9 widened over the       of run r12 with the feed points of
+                                                       bank rows.                                   scripts/bump_sources.tcl: 1.60% worst
 10   FP32 history state q (about 1.2e6 at     high     q held as Q32.32 and K psi subtracted in     model self-test (shorted standstill case);
      0.3 Wb) drops an update of 0.06, so               fixed point before conversion.               ``test=highspeed``
      the currents of a shorted machine

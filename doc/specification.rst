@@ -645,7 +645,10 @@ since the block's grid is fed straight from the bumps.
 7.5 Timing ECO on the routed database
 -------------------------------------
 
-The flow repairs timing up to global routing. The last misses of the
+The flow repairs timing up to global routing. Its design repair, in
+placement and after global routing, aims 25% under each slew limit, since
+routed wires read more slew than global routing's estimate (run r10 left
+long crossing nets 19% over the limit). The last misses of the
 routed database are repaired by a stage of their own, which times the
 routed layout on its extracted parasitics at the slow and the fast corner,
 against the mission constraints and the shift mode's hold budgets on the

@@ -32,6 +32,8 @@ r10   gate clones, SLVT tree    global route     -2.7         --         +20.0  
 r10   A0 routed to GDS          detailed route   -6.7         --         +4.0    0        0    21,325
 r11a  swap ECO on r10           sign-off run     +6.5         0          +4.7    0        0    21,325
 r11b  r11a with slew swaps      sign-off run     +6.5         0          +4.7    0        0    21,325
+r12   make signoff, clean      sign-off run     +11.4        0          +8.0    0        0    21,325
+r12b  sign-off again on r12    sign-off run     +11.4        0          +8.0    0        0    21,325
 ===== ========================= ================ ============ ========== ======= ======== ==== ============
 
 Run r05 is the mutant check of the bench, with no flow run. Run r08's
@@ -41,15 +43,19 @@ r01_first_synthesis.rst, r02_blanket_crossing_bound.rst,
 r03_trial_placement.rst, r04_placement_a0.rst, r05_mutants.rst,
 r06_ready_pin_flop.rst, r07_first_clock_tree.rst, r08_first_route.rst,
 r09_a0_outline.rst (with its detailed routing, finishing and the whole
-sign-off run), r10_gate_clones.rst (with its detailed routing, section 7)
-and r11_eco.rst (the timing ECO stage and its sign-off runs). Run r09's sign-off row gives
-sign-off's extracted slacks; its DRC count is sign-off's on the windows that
-the deck ran (section 7 of its record). Run r10's global-route figures are the flow's
-metrics after global-route repair of its fifth tree stage run; its routed
-row gives the ECO stage's timing of the routed layout on extracted
-parasitics (slow-corner setup, fast-corner hold), before any change. Run
-The rows of r11a and r11b give sign-off's extracted slacks.
-The layout picture mme_a0_place.png shows run r06, and
+sign-off run), r10_gate_clones.rst (with its detailed routing, section 7),
+r11_eco.rst (the timing ECO stage and its sign-off runs) and
+r12_make_signoff.rst (``make signoff`` whole from a clean checkout).
+
+Run r09's sign-off row gives sign-off's extracted slacks; its DRC count is
+sign-off's on the windows that the deck ran (section 7 of its record). Run
+r10's global-route figures are the flow's metrics after global-route repair
+of its fifth tree stage run; its routed row gives the ECO stage's timing of
+the routed layout on extracted parasitics (slow-corner setup, fast-corner
+hold), before any change. The rows of r11a, r11b, r12 and r12b give sign-off's
+extracted slacks.
+
+The layout picture mme_a0_place.png shows run r06,
 mme_r08_global_route.png shows run r08 after global routing, and
-mme_r09_route.png and mme_r10_route.png show runs r09 and r10 after
-detailed routing.
+mme_r09_route.png, mme_r10_route.png and mme_r12_route.png show runs r09,
+r10 and r12 after detailed routing (r12 after its ECO stage).

@@ -8,65 +8,64 @@ machines' currents, torque, speed and angle. It is an ASAP7 block timed at
 900 MHz at the SS corner (0.63 V, 100 C), with ten SRAM macros, hardened flat
 as the level `mme`.
 
-![mme after detailed routing, run r10](runs/mme_r10_route.png)
+![mme after detailed routing and the ECO stage, run r12](runs/mme_r12_route.png)
 
 ## Status
 
-This is stepping A0 after its second whole pass to GDS and sign-off. **It is
+This is stepping A0 after its third whole pass to GDS and sign-off. **It is
 not signed off.** The RTL is frozen at commit 50fcc77 (unchanged since), and
 the A0 outline of 330 x 165 um (die 333.99 x 168.75 um, 56,361 um2) is fixed
 in flow/config.mk from the routed area of run r08 (specification, section
 7.1).
 
-Run r10 (the clock tree stage of commit 4744cb2 with the scan fixes of
-commit 32df4c9) was routed to GDS: detailed routing ended with no violation
-after 1 h 52 min at 10 threads (peak 49.0 GB, with a swap file beside the
-machine's 47 GB). Run r11 is the timing ECO stage (`make eco`, flow/eco.tcl)
-on that routed database, in its default swap mode: 3 threshold-voltage
-swaps on slew drivers and 28 on the failing setup paths, with no cell moved
-and no wire changed. The sign-off run and the own checks were run on r11's
-layout one by one (`make signoff-run SIGNOFF_FLAGS=--record`, `make
-scan-shift`, `make reset-x`, `make final-checks`), not through `make
-signoff`, whose `make finish` would have rebuilt the flow from synthesis
-(about seven hours here) because the flow files are newer than r10's
-stored stages. The figures below come from the runs named in the table,
-whose records in runs/ give their commits (bench and coverage at commit
-e3bfbc5, re-run whole in each sign-off run). The design is flat, so
+Run r12 is `make signoff FLOW_CORES=10 SIGNOFF_FLAGS=--record`, run whole
+as one command on a fresh clone of commit f58ac8c with an empty build
+folder: synthesis, the flow to GDS, the timing ECO stage in its swap mode,
+the whole `signoff run signoff/mme.toml`, the scan shift, the reset check
+and the layout figures, in 4 h 57 min (detailed routing 2 h 07 min with no
+violation left, peak 49.0 GB, with a swap file beside the machine's 47 GB).
+Its only flow change from r10 and r11 is design repair aiming 25% under the
+slew limit (`SLEW_MARGIN`), which removed the slew misses of r11. The
+figures below come from the runs named in the table, whose records in runs/
+give their commits; r12's are from commit f58ac8c. The design is flat, so
 sign-off's timing is the flat timing.
 
-`signoff run signoff/mme.toml` on r11's layout (run r11b, the ECO stage of
-this commit) ends "SIGNOFF OPEN mme (not signed off): 26 passed; open:
-electrical, sdc": every check passes except 17 slew pins on 3 nets and the
-scan ports' func budget, both listed in signoff/pending. The first run on
-the swap ECO without its slew pass (r11a) ended "SIGNOFF FAIL: 24 passed;
-failed: slack, clocks, electrical; open: sdc", where slack and clocks
-failed only on stale pending rows (removed since).
+Inside `make signoff`, sign-off ended "SIGNOFF FAIL mme (not signed off):
+25 passed; failed: electrical; open: sdc", where electrical failed only on
+its stale pending row for slew (nothing fails under it any more; removed
+since), and the lock was not applicable because the clone stood beside no
+locked limits. `make signoff` ended "2 passed, 2 failed" (signoff-run and
+final-checks). The same layout, run again by `signoff run signoff/mme.toml`
+from this checkout with the row removed (run r12b), ends "SIGNOFF OPEN mme (not signed off): 27 passed; open:
+sdc".
+Sdc stays open on the scan ports' func budget (signoff/pending), and the
+own final checks miss the core_clk insertion limit at SS.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock setup at SS, extracted (sign-off) | 0 ps | +6.5 ps (r10 before the ECO: -6.7 ps on 3 endpoints; r09: -32.0 ps) | r11 |
-| hold at SS and FF, extracted (sign-off) | 0 ps | +4.7 ps (r09: -0.9 ps) | r11 |
-| routing and DRC (sign-off) | 0 | 0 router violations; 0 DRC violations on the 116 of 578 windows that the deck ran | r10, r11 |
-| LVS (sign-off) | pass | pass (metal and vias traced to the cells' pins; the kit has no device-level deck) | r11 |
-| equivalence, RTL comparison, gate-level runs (sign-off) | pass | pass; 24 of 24 gate-level runs | r11 |
-| slew, capacitance, fanout (sign-off) | Liberty and SDC limits | 17 pins on 3 nets over their slew limit at SS (worst 380.9 ps against 320 ps), 7 at TT, 12 at FF; capacitance and fanout pass (r09: about 20,100 pins on the unbuffered scan enable) | r11 |
-| clock-pin slew at TT (sign-off) | 60 ps | pass (r09: 299.6 ps on one pin) | r11 |
-| scan port buffers (sign-off) | a buffer on each port | pass (r09: 16 ports without) | r11 |
-| power (sign-off) | computed | 70.71 mW at TT on the bench workload | r11 |
-| static IR drop (sign-off) | 3% per rail | 1.61% (11.3 mV, VSS), 1.36% (VDD) | r11 |
-| global-route overflow | 0 | 0 (M2 at 37.1% in r10) | r10 |
+| core clock setup at SS, extracted (sign-off) | 0 ps | +11.4 ps (before the ECO: -19.6 ps on 7 endpoints; r11: +6.5 ps) | r12 |
+| hold at SS and FF, extracted (sign-off) | 0 ps | +8.0 ps (r11: +4.7 ps) | r12 |
+| routing and DRC (sign-off) | 0 | 0 router violations; 0 DRC violations on the 116 of 578 windows that the deck ran | r12 |
+| LVS (sign-off) | pass | pass (metal and vias traced to the cells' pins; the kit has no device-level deck) | r12 |
+| equivalence, RTL comparison, gate-level runs (sign-off) | pass | pass; 24 of 24 gate-level runs | r12 |
+| slew, capacitance, fanout (sign-off) | Liberty and SDC limits | pass (r11: 17 pins on 3 nets over their slew limit at SS) | r12 |
+| clock-pin slew at TT (sign-off) | 60 ps | pass | r12 |
+| scan port buffers (sign-off) | a buffer on each port | pass | r12 |
+| power (sign-off) | computed | 70.69 mW at TT on the bench workload | r12 |
+| static IR drop (sign-off) | 3% per rail | 1.60% (VSS), 1.28% (VDD) | r12 |
+| global-route overflow | 0 | 0 | r12 |
 | cycles per machine x machines per step | at most 432 | 54 x 8 = 432 | bench workload |
 | machines per step | at least 6 | 8 | bench workload |
 | turnaround | at most 160 cycles | 148 cycles (worst of 32) | bench workload |
-| utilization (cells, taps, macros over the core) | 51% | 51.2% routed (own check) | r11 |
-| SLVT share of cells | at most 35% | 6.8% routed (own check) | r11 |
-| instances | about 50,000 (limit file ceiling 100,000) | 141,242 synthesized, 153,339 cells after routing | r09, r11 |
-| scan chains | at most 800 flops each | 26 chains, 794 flops at most, all 26 shift through on the final database | r11 |
-| RTL coverage | 90% of lines and branches | 100% of lines, 99.8% of branches after four exclusions | bench, r11 |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | bench, r11 |
-| core_clk insertion delay (own check) | at most 333 ps | 391.8 ps at SS (mean 342.0), 240.9 ps at FF; SRAMs up to 376.3 ps at SS | r11 |
-| core_clk skew (own check) | at most 111 ps | 106.2 ps at SS, 62.6 ps at FF | r11 |
-| SRAM clock from the register mean (own check) | at most 55.5 ps | 34.2 ps at SS, 28.1 ps at FF | r11 |
+| utilization (cells, taps, macros over the core) | 51% | 51.2% routed (own check) | r12 |
+| SLVT share of cells | at most 35% | 6.8% routed (own check) | r12 |
+| instances | about 50,000 (limit file ceiling 100,000) | 141,242 synthesized, 153,301 cells after routing | r12 |
+| scan chains | at most 800 flops each | 26 chains, 794 flops at most, all 26 shift through on the final database | r12 |
+| RTL coverage | 90% of lines and branches | 100% of lines, 99.8% of branches after four exclusions | bench, r11 (the group passed again in r12) |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | bench, r11 (the group passed again in r12) |
+| core_clk insertion delay (own check) | at most 333 ps | 397.2 ps at SS (mean 331.1), 245.6 ps at FF; SRAMs up to 372.6 ps at SS | r12 |
+| core_clk skew (own check) | at most 111 ps | 106.2 ps at SS, 62.3 ps at FF | r12 |
+| SRAM clock from the register mean (own check) | at most 55.5 ps | 41.5 ps at SS, 38.8 ps at FF | r12 |
 
 ## Closed and open
 
@@ -84,34 +83,30 @@ Closed at this commit:
   and stitch, clock tree (gate clones, SRAM clock buffers, scan enable tree,
   scan port buffers), port register balancing and repair hooks (flow/)
 - the timing ECO stage on the routed database (`make eco`, flow/eco.tcl):
-  its swap mode mends setup on r10's routed layout (-6.7 to +6.5 ps)
+  its swap mode mends setup on the routed layout (r12: -19.6 to +11.4 ps)
+- `make signoff` run whole as one command from a clean checkout (run r12)
 - own checks: four-state reset simulation (scripts/reset_x_check.sh), scan
   shift through every chain (scripts/scan_shift.sh), utilization, SLVT share
   and clock figures (scripts/final_checks.tcl), floorplan and scan check
-- sign-off groups passed on r11's layout (run r11b): lock, size, placement,
-  structure, bench, grid, design, crossings, coverage, gatesim, mutants,
-  equiv, lvs, macros, power, parasitics, slack, corners, drc, ir, rtl,
-  exceptions, constrained, clocks, routing and goals
+- sign-off groups passed on r12's layout (run r12b): lock, size, placement,
+  structure, design, bench, grid, crossings, mutants, coverage, equiv,
+  gatesim, lvs, parasitics, electrical, slack, power, corners, drc, macros,
+  ir, rtl, exceptions, constrained, clocks, routing and goals
 
 Open, with the reasons in signoff/pending and runs/:
 
-- slew: 17 pins on 3 nets over at SS in r11b (380.9 ps against 320 ps);
-  their drivers are already at the fastest flavour, so only new buffers
-  mend them, and the ECO stage's routed mode, which
-  adds them, stopped its detailed routing on a pin without access point
-  and then ran out of time (runs/r11_eco.rst)
-- the core_clk insertion delay misses the own check's 333 ps at SS (391.8
-  ps at the registers, 376.3 ps at the SRAMs); skew and the SRAM offsets
-  now meet it
-- `make signoff` has not run as one command on r10/r11: its `make finish`
-  would rebuild the flow from synthesis, so its steps were run one by one
-  on the stored stages (the README's status says which)
+- the core_clk insertion delay misses the own check's 333 ps at SS (397.2
+  ps at the registers, 372.6 ps at the SRAMs); skew and the SRAM offsets
+  meet it
 - the cell count is about three times the planned 50,000 and above the
   limits file's ceiling of 100,000 (run r01 explains why)
 - the limits give the scan ports no budget in the `func` mode, so the sdc
   check is open on them (early and whole runs)
 - the DRC deck ran on 116 of 578 windows (sign-off's sampling); the other
   windows have not been checked
+- the ECO stage's routed mode (`ECO_ROUTE=1`) has never finished a detailed
+  route: it stopped on a pin without access point (DRT-1231) in run r11,
+  whose cause has not been found; r12 did not need it
 - mutant survivors are listed in runs/r05_mutants.rst
 - the flow through placement in CI takes about 30 minutes at this size,
   against an aim of 20
@@ -148,8 +143,8 @@ whole `signoff run signoff/mme.toml` on the ECO variant (`make
 signoff-run`, with `SIGNOFF_FLAGS=--record` to renew runs/signoff.csv), the
 scan shift through every chain (`make scan-shift`), the four-state reset
 check and the layout figures (`make final-checks`). It ends with a line `N
-passed, M failed`. It ran whole as one command on run r09's layout, before
-the ECO stage existed; on r11 its steps were run one by one (see above).
+passed, M failed`. It ran whole as one command from a clean checkout in run
+r12 (4 h 57 min at `FLOW_CORES=10`).
 
 The own checks that need a layout were each seen to fail on a bad input:
 `make scan-shift-broken` on a netlist with one link of chain 7 cut (it
@@ -162,7 +157,7 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 tests/cases from the model), `make power-sources` (regenerates the bump feed
 points in signoff/mme.power.toml). Build results go to build/, which is
 never committed. Detailed routing at this size needs about 49 GB of memory
-(run r09: 48.9 GB at 10 threads).
+(run r12: 49.0 GB at 10 threads).
 
 ## Layout of the repository
 
