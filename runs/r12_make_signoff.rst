@@ -2,9 +2,9 @@
 .. r12_make_signoff.rst : run r12, make signoff whole from a clean checkout
 .. ==========================================================================
 
-====================================================
+=====================================================
 Run r12: ``make signoff`` whole from a clean checkout
-====================================================
+=====================================================
 
 1 Cause
 =======
