@@ -57,7 +57,7 @@ global route          15 min 39  overflow 0; repair_design: 15 slew misses,
                                  capacitance miss (flow metrics)
 detailed route        2 h 07 min 0 violations after 8 iterations, 48.96 GB peak
 finish (report, GDS)  11 min
-timing ECO            about 3 min see section 5
+timing ECO            3 min      see section 5
 ===================== ========== =============================================
 
 4 Detailed routing

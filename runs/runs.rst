@@ -32,8 +32,8 @@ r10   gate clones, SLVT tree    global route     -2.7         --         +20.0  
 r10   A0 routed to GDS          detailed route   -6.7         --         +4.0    0        0    21,325
 r11a  swap ECO on r10           sign-off run     +6.5         0          +4.7    0        0    21,325
 r11b  r11a with slew swaps      sign-off run     +6.5         0          +4.7    0        0    21,325
-r12   make signoff, clean      sign-off run     +11.4        0          +8.0    0        0    21,325
-r12b  sign-off again on r12    sign-off run     +11.4        0          +8.0    0        0    21,325
+r12   make signoff, clean       sign-off run     +11.4        0          +8.0    0        0    21,325
+r12b  sign-off again on r12     sign-off run     +11.4        0          +8.0    0        0    21,325
 ===== ========================= ================ ============ ========== ======= ======== ==== ============
 
 Run r05 is the mutant check of the bench, with no flow run. Run r08's
