@@ -6,7 +6,7 @@ PYTHON  ?= /usr/bin/python3
 SIGNOFF ?= signoff
 BUILD   ?= build
 
-.PHONY: all model-test cases cases-check unit reset-x bench-signoff early ci place-timing place-figures place-picture \
+.PHONY: pin-tables all model-test cases cases-check unit reset-x bench-signoff early ci place-timing place-figures place-picture \
 	scan-shift scan-shift-broken final-checks final-checks-bad power-sources signoff-run signoff \
 	b0-refit b0-checks b0-cts b0-grt b0-route b0-finish b0-eco b0 b0-power-sources b0-final-checks \
 	pin-compare pin-compare-bad views
@@ -295,6 +295,16 @@ PIN_B0_ODB ?= $(B0_FINAL)
 pin-compare:
 	MME_A0_ODB=$(PIN_A0_ODB) MME_B0_ODB=$(PIN_B0_ODB) \
 	    openroad -no_init -no_splash -threads 2 -exit scripts/pin_compare.tcl
+
+# Pin tables with coordinates of both steppings for the integration notes
+# (generated files, committed as doc/pins_a0.csv and doc/pins_b0.csv)
+PIN_TABLE_A0_SOURCE ?= the A0 database $(PIN_A0_ODB)
+PIN_TABLE_B0_SOURCE ?= the B0 database $(PIN_B0_ODB)
+pin-tables:
+	MME_ODB=$(PIN_A0_ODB) MME_PIN_TABLE=doc/pins_a0.csv MME_PIN_SOURCE="$(PIN_TABLE_A0_SOURCE)" \
+	    openroad -no_init -no_splash -threads 2 -exit scripts/pin_table.tcl
+	MME_ODB=$(PIN_B0_ODB) MME_PIN_TABLE=doc/pins_b0.csv MME_PIN_SOURCE="$(PIN_TABLE_B0_SOURCE)" \
+	    openroad -no_init -no_splash -threads 2 -exit scripts/pin_table.tcl
 
 # A B0 database with one west pin moved must fail, and name the pin
 pin-compare-bad:
