@@ -649,13 +649,23 @@ three register clock pins over the 60 ps slew limit at TT: the global
 router keeps clock leaf nets on the signal layers, run r20.) It then pads every branch with delay
 buffers towards the latest branch below a gate. That padding is taken out
 after the tree is built, because it put 50 to 140 ps into most branches for
-no gain in skew (run r14).
+no gain in skew (run r14). The builder also puts a root buffer in front of
+the leaves of every gated clock net; that buffer is taken out and the gate
+drives its leaves itself, sized by their number (ICGx2 to ICGx5, SLVT),
+which takes one buffer level out of every gated branch (run r22, trial a:
+the latest register 30 ps earlier at SS).
 
-SRAM clock pins are taken off the tree before it is built. Afterwards each
-SRAM gets a copy of the driver of a register leaf of its own clock root
-(the clock, or the lane gate with its clones), chosen near the pin and near
+SRAM clock pins are taken off the tree before it is built. An SRAM behind a
+clock gate (the eight lane banks) gets a copy of that gate of its own, on
+the same clock, enable and test enable, placed beside its clock pin, so the
+SRAM stands where a leaf buffer of its gate would. A plain SRAM (the state
+store and the sine table) gets, after the tree is built, a copy of the
+driver of a register leaf of the plain tree, chosen near the pin and near
 the clock's mean arrival, and the copy's input moves one tree level earlier
-or later where that brings the SRAM closer to the mean. The solver-port
+or later where that brings the SRAM closer to the mean. (Hung on register
+leaves, the lane SRAMs came 20 to 55 ps after the mean at SS, from a 25 fF
+pin at the end of a stub of up to 40 um; with gates of their own they came
+within 16.4 ps, run r22, trial e.) The solver-port
 flops are balanced to the mean arrival, because their 720 ps budgets leave
 about 360 ps inside the block after uncertainty and 5% OCV. Clock wires are
 estimated on M5. The ctrl_clk tree is small and local to the east band.
@@ -1031,7 +1041,8 @@ are, so that make rebuilds A0's database, and B0 is a flow variant of its own
    The design is the one held in that database, with A0's placement, clock
    gate clones and repair buffers. The synthesized netlist is not read, and
    it is named only in the sign-off configuration (8.7). The step stops
-   unless the database holds A0's 212 clock gates, and it logs the cell
+   unless the database holds A0's 220 clock gates (212 before the SRAM
+   gates of 7.3, in the A0 databases of runs r12 to r21), and it logs the cell
    count, which changes with every repair of A0 (153,301 in run r12). Before anything changes, A0's east die edge (333.990 um) and the
    list of ports whose pins touch it are saved. The list must hold the 187
    ports of 8.2 and no other.

@@ -49,8 +49,11 @@ puts "b0_refit: die [um [$a0_die xMax]] to [um $die_x1] um wide, core edge [um [
 
 # The design is the one held in A0's final database, with its clock gate
 # clones and repair buffers. The gate count follows from the frozen netlist
-# and the cloning rule; the cell count changes with every repair of A0.
-set a0_gate_count 212
+# and the cloning rule: 212 gates and register clones, and a gate of its own
+# for each of the eight lane SRAMs (flow/pre_cts.tcl); the cell count
+# changes with every repair of A0. A0 databases of the flow before the SRAM
+# gates (runs r12 to r21) hold 212; MME_A0_GATES names another count.
+set a0_gate_count [expr {[info exists ::env(MME_A0_GATES)] ? $::env(MME_A0_GATES) : 220}]
 set cells 0
 set gates 0
 foreach inst [$block getInsts] {

@@ -37,6 +37,79 @@ foreach inst [$block getInsts] {
 puts "post_cts: $padding_removed latency padding buffers removed"
 
 # ============================================================================
+# Clock gates drive their leaves
+# ============================================================================
+
+# The builder gives every gated clock net a root buffer (clkbuf_0_*) in
+# front of its leaf buffers, so each gated register sat two buffer levels
+# under its gate, 52 to 67 ps at SS on run r17's routed layout, below a gate
+# of the smallest size (ICGx1, RVT). That root buffer is taken out and the
+# gate, sized by the number of leaves that it now drives, takes its loads:
+# up to 2 leaves ICGx2, up to 5 ICGx3, up to 9 ICGx4, more ICGx5, all SLVT,
+# and at least ICGx4 for a gate that drives an SRAM. On r17's placement this
+# lowered the latest register by 30 ps at SS (tree trial a of run r22).
+# MME_GATE_DIRECT=0 keeps the builder's tree.
+set db [ord::get_db]
+set gates_direct 0
+if {![info exists ::env(MME_GATE_DIRECT)] || $::env(MME_GATE_DIRECT) ne "0"} {
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set gate_net [[$inst findITerm GCLK] getNet]
+        if {$gate_net eq "NULL" || [llength [$gate_net getBTerms]] > 0} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$gate_net getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set root_buffer [[lindex $loads 0] getInst]
+        # A gate of an SRAM's own (pre_cts.tcl) that drives the SRAM's pin
+        if {[[$root_buffer getMaster] isBlock]} {
+            $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
+            incr gates_direct
+            continue
+        }
+        if {![string match clkbuf_0_* [$root_buffer getName]]} {
+            continue
+        }
+        set root_net [[$root_buffer findITerm Y] getNet]
+        set leaves 0
+        foreach iterm [$root_net getITerms] {
+            if {[$iterm getInst] ne $root_buffer} {
+                $iterm disconnect
+                $iterm connect $gate_net
+                incr leaves
+            }
+        }
+        [$root_buffer findITerm A] disconnect
+        [$root_buffer findITerm Y] disconnect
+        odb::dbInst_destroy $root_buffer
+        odb::dbNet_destroy $root_net
+        set size [expr {$leaves <= 2 ? 2 : ($leaves <= 5 ? 3 : ($leaves <= 9 ? 4 : 5))}]
+        # An SRAM's clock pin (25 fF) needs at least ICGx4
+        foreach iterm [$gate_net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock] && $size < 4} {
+                set size 4
+            }
+        }
+        set master [$db findMaster ICGx${size}_ASAP7_75t_SL]
+        if {$master eq "NULL"} {
+            utl::error FLW 9505 "no clock gate ICGx${size}_ASAP7_75t_SL in the libraries"
+        }
+        $inst swapMaster $master
+        incr gates_direct
+    }
+}
+puts "post_cts: $gates_direct clock gates drive their leaves directly"
+
+# ============================================================================
 # Port registers at the mean arrival
 # ============================================================================
 

@@ -49,6 +49,18 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$net eq "NULL"} {
         utl::error FLW 9501 "SRAM [$inst getName] has no clock"
     }
+    # An SRAM that already has a clock gate of its own (a stepping built
+    # from a database of this flow) keeps it.
+    set own_gate 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]
+            && [llength [$net getITerms]] == 2} {
+            set own_gate 1
+        }
+    }
+    if {$own_gate} {
+        continue
+    }
     dict set sram_clock_nets [$inst getName] [tree_root $net]
     $clock_pin disconnect
 }
@@ -174,3 +186,66 @@ foreach gate $gates {
     }
 }
 puts "pre_cts: $cloned clock gates cloned into $clones more gates (at most $gate_sinks registers within $gate_span um each)"
+
+# ============================================================================
+# SRAM clock gates
+# ============================================================================
+
+# An SRAM behind a clock gate is clocked by a copy of that gate of its own,
+# placed beside its clock pin, with the same clock, enable and test enable.
+# Hung on a register leaf instead, each SRAM came 20 to 55 ps after the
+# clock's mean at SS: its 25 fF pin sat at the end of a stub of up to 40 um
+# from the copied leaf driver (33 ps of wire delay; tree trials of run r22).
+# The copy is a sink of the tree above the gates like the other clones, and
+# its SRAM stands where a leaf buffer would, one level above the registers.
+set sram_gates 0
+foreach name [dict keys $sram_clock_nets] {
+    set root_net [$block findNet [dict get $sram_clock_nets $name]]
+    if {$root_net eq "NULL"} {
+        continue
+    }
+    set gate ""
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq ""} {
+        continue
+    }
+    set sram [$block findInst $name]
+    set pin  [$sram findITerm clk]
+    set box  [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set number [expr {100 + $sram_gates}]
+    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone$number"]
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+    set clone_net [odb::dbNet_create $block "[$root_net getName]_clone$number"]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    $pin connect $clone_net
+    # Just outside the macro edge nearest the pin; the legalizer moves it to
+    # the nearest free site.
+    set macro_box [$sram getBBox]
+    set gap    [expr {2 * $dbu}]
+    set width  [[$clone getMaster] getWidth]
+    set height [[$clone getMaster] getHeight]
+    set edges [list \
+        [list [expr {$pin_x - [$macro_box xMin]}] [expr {[$macro_box xMin] - $gap - $width}] [expr {$pin_y - $height / 2}]] \
+        [list [expr {[$macro_box xMax] - $pin_x}] [expr {[$macro_box xMax] + $gap}] [expr {$pin_y - $height / 2}]] \
+        [list [expr {$pin_y - [$macro_box yMin]}] [expr {$pin_x - $width / 2}] [expr {[$macro_box yMin] - $gap - $height}]] \
+        [list [expr {[$macro_box yMax] - $pin_y}] [expr {$pin_x - $width / 2}] [expr {[$macro_box yMax] + $gap}]]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] edge_distance clone_x clone_y
+    $clone setLocation $clone_x $clone_y
+    $clone setPlacementStatus PLACED
+    dict unset sram_clock_nets $name
+    incr sram_gates
+    puts "pre_cts: $name clocked by a gate of its own, [$clone getName]"
+}
+puts "pre_cts: $sram_gates SRAMs behind clock gates get a gate of their own"

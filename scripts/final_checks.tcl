@@ -133,8 +133,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # Parasitics: the SPEF written beside the database, else extraction of a
-# routed database, else the placement estimate with clock wires on M5 as
-# the tree was built.
+# routed database, else the global routes' estimate, else the placement
+# estimate with clock wires on M5 as the tree was built.
 set spef [setting MME_SPEF "[file rootname $database].spef"]
 set routed 0
 foreach net [$block getNets] {
@@ -150,6 +150,10 @@ if {[file exists $spef]} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     puts "final_checks: parasitics extracted"
+} elseif {[grt::have_routes]} {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -global_routing
+    puts "final_checks: parasitics estimated from global routing"
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
