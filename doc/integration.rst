@@ -146,23 +146,35 @@ SRAM pin loads in the delays at SS and FF. No port path passes an SRAM, so
 the timing models rest on the SRAM view only through the typical capacitance
 of the SRAM clock pins, which enters the insertion delay at SS and FF.
 
-2.6 Figures of run r12
+2.6 Figures of run r21
 ----------------------
 
-The figures below were measured on the views of run r12's A0 database
-(variant ``a0_eco``); B0's are in 5.1. The insertion delay
-is that of a rising clock edge, from the earliest to the latest sink, and the
-clock-to-output delay is taken at the smallest load of the tables (1.44 fF).
-The SS and FF figures are estimates, for the reason given in 2.5.
+The figures below were read by ``python3 scripts/view_figures.py
+build/views/a0`` from the views of run r21's A0 database (variant
+``a0_eco``, commit f7cb831; ``make views STEPPING=a0``, 12 min); B0's are
+in 5.1. The insertion delay is that of a rising clock edge, from the
+earliest to the latest sink, and the clock-to-output delay is taken at the
+smallest load of the tables (1.44 fF). The SS and FF figures are
+estimates, for the reason given in 2.5.
 
 ====== ============ ============ =============== ===============
 corner core_clk     ctrl_clk     core_clk to     ctrl_clk to
        insertion    insertion    output          output
 ====== ============ ============ =============== ===============
-SS     253-371 ps   54-61 ps     408-624 ps      190-271 ps
-TT     202-288 ps   42-48 ps     325-472 ps      139-192 ps
-FF     173-245 ps   36-41 ps     272-393 ps      110-159 ps
+SS     243-340 ps   55-63 ps     411-617 ps      191-264 ps
+TT     187-269 ps   43-50 ps     314-460 ps      139-183 ps
+FF     157-234 ps   36-43 ps     259-381 ps      110-148 ps
 ====== ============ ============ =============== ===============
+
+Sign-off's own figures for the same database (run r21): setup +17.9 ps
+at SS and hold +10.0 ps at FF in func mode, core_clk skew 83.7 ps at SS,
+the own check's core_clk insertion 270.8 to 354.5 ps at SS and 163.1 to
+224.2 ps at FF with the committed driving cells. Power is 70.93 mW at TT
+on the bench workload, and the static drop 1.29% on VDD and 1.62% on VSS,
+that is 43% and 54% of the 3% per rail budget (estimates, 2.5).
+
+The checks below were made on the views of run r12 (``a0_eco``) and have
+not been repeated on r21's.
 
 Every clock-to-output arc is slowest at SS and fastest at FF. At the same
 load, the models' clock-to-output delays were within 5.2 ps of the block's

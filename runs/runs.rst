@@ -41,6 +41,9 @@ r17   make signoff, new tree    sign-off run     +6.6         0          +10.2  
 r18   B0 refit of r12's A0      global route     -3.5         --         +20.0   0        --    --
 r19   B0 of r18 routed to GDS   sign-off run     +5.2         0          +8.0    0        0     21,142
 r20   r17 ECO at 15 ps margin   sign-off slack   +17.4        0          +10.2   0        0     21,196
+r21   make signoff, f7cb831     sign-off run     +17.9        0          +10.0   0        0     21,385
+r22   tree trials on r17        global route     -7.9         -7.9       +20.0   0        --    --
+r23   B0 views, DRC windows     sign-off drc     --           --         --      --       0     --
 ===== ========================= ================ ============ ========== ======= ======== ===== ============
 
 Run r05 is the mutant check of the bench, with no flow run. Run r08's
@@ -64,7 +67,13 @@ r17_make_signoff.rst (``make signoff`` with the new tree),
 r19_b0_route.rst (stepping B0 of run r18 routed, finished and signed off)
 and r20_clock_slew_eco_margin.rst (the cause of r17's clock-pin slew, a
 tree trial on r17's placement, and the swap ECO at a 15 ps margin on r17's
-routed database; its row gives sign-off's slack group on that database).
+routed database; its row gives sign-off's slack group on that database),
+r21_make_signoff.rst (``make signoff`` of commit f7cb831 from a clean
+checkout, and its recorded sign-off run), r22_tree_trials.rst (where
+core_clk's insertion accumulates, and five tree trials on r17's placement;
+its row gives the flow's figures after global-route repair of trial e) and
+r23_b0_views_drc.rst (B0's hand-off views and further DRC windows on r19's
+layout, no flow run).
 Run r15's slacks are the ECO stage's own after its repair, on r12's
 extracted parasitics, before the route.
 
@@ -80,4 +89,5 @@ The layout picture mme_a0_place.png shows run r06,
 mme_r08_global_route.png shows run r08 after global routing, and
 mme_r09_route.png, mme_r10_route.png and mme_r12_route.png show runs r09,
 r10 and r12 after detailed routing (r12 after its ECO stage), and
-mme_r19_b0_route.png shows stepping B0 of run r19 after its ECO stage.
+mme_r19_b0_route.png shows stepping B0 of run r19 after its ECO stage,
+and mme_r21_route.png shows run r21 after its ECO stage.

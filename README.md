@@ -8,66 +8,68 @@ machines' currents, torque, speed and angle. It is an ASAP7 block timed at
 900 MHz at the SS corner (0.63 V, 100 C), with ten SRAM macros, hardened flat
 as the level `mme`.
 
-![mme after detailed routing and the ECO stage, run r12](runs/mme_r12_route.png)
+![mme after detailed routing and the ECO stage, run r21](runs/mme_r21_route.png)
 
 ## Status
 
-This is stepping A0 with the plan and the first ECO scripts of stepping B0.
-**Neither stepping is signed off.** The RTL is frozen at commit 50fcc77
-(unchanged since), and the A0 outline of 330 x 165 um (die 333.99 x 168.75
-um, 56,361 um2) is fixed in flow/config.mk (specification, section 7.1).
+This is stepping A0 with stepping B0 built once as an ECO of an older A0.
+**Neither stepping is signed off, and release 1.0 is not declared.** The
+RTL is frozen at commit 50fcc77 (unchanged since), and the A0 outline of
+330 x 165 um (die 333.99 x 168.75 um, 56,361 um2) is fixed in
+flow/config.mk (specification, section 7.1).
 
-The figures in the table below come from run r17, `make signoff
-FLOW_CORES=15 SIGNOFF_FLAGS=--record` run whole on a clean checkout of
-commit cc2c928 beside the locked limits (4 h 58 min, detailed route peak
-48.6 GB with a swap file). It ended "SIGNOFF FAIL mme: 27 passed; failed:
-clocks" on 3 register clock pins over the 60 ps slew at TT (67.5 ps), and
-the own final checks miss the core_clk insertion at SS (357.4 ps against
-333 ps). Run r20 found the slew's cause (a register leaf of 30 sinks routed
-on M2 and M3 only) and the latest branches' cause (clock gates fed by
-macro-tree nets of up to 110 um, 83 to 170 ps of slew at SS); commit
-7700dba returns the register leaves to the builder's default size and
-raises the ECO stage's swap margin to 15 ps. On r17's routed database that
-ECO gives setup +17.4 ps at SS and hold +10.2 ps at FF in sign-off's own
-timing (`--only slack`, run r20; r17: +6.6 ps and +10.2 ps). Commit 7700dba has not had a routed
-run, so no figure of this commit's tree exists yet.
+The A0 figures below come from run r21: `make signoff FLOW_CORES=15
+SIGNOFF_FLAGS=--record` run whole on a clean checkout of commit f7cb831
+beside the locked limits (4 h 42 min, detailed route peak 48.8 GB with a
+swap file). Its sign-off run failed only on two stale pending rows (the
+clock-pin slew, which now passes); on the same database, with those rows
+removed (commit 36f1908), the recorded sign-off run on the same database
+ended "SIGNOFF PASS mme: 28 passed" (41 min; runs/signoff.csv). That PASS
+is of A0's database and the sign-off command only: `make signoff` itself
+ended "2 passed, 2 failed" (the first sign-off run, and the own final
+checks), and the own final checks miss the core_clk insertion at SS:
+354.5 ps at the registers and 349.8 ps at the SRAMs against 333 ps.
+
+Commit 996267c, after r21, changes the tree (run r22): the gates drive
+their leaves without the builder's root buffer, and each lane SRAM has a
+clock gate of its own. On r17's placement that moved the latest register
+31.6 ps and the latest SRAM 49.9 ps earlier at global route, and the SRAM
+offset from 62.2 to 16.6 ps; it has not been routed, so no routed figure
+of the current tree exists. B0's refit of an A0 database of this commit
+expects 220 clock gates (`MME_A0_GATES=212` for r21's).
 
 Stepping B0 (run r19) was routed from run r18's refit of r12's A0 with the
-tree settings of commit cc2c928, finished, given the ECO stage and run
-through `signoff run signoff/mme_b0.toml`: "SIGNOFF FAIL mme_b0: 28
-passed; failed: clocks, record" (7 register clock pins at 71.1 ps at TT,
-the same cause as A0's; record: no recorded row yet). Run again with
-`--record`, it ended "SIGNOFF FAIL mme_b0: 28 passed; failed: clocks", and
-runs/signoff.csv now has B0's rows. Die 53,536 um2, setup +5.2 ps at
-SS, hold +8.0 ps at FF, 64.90 mW, utilization 53.6%, pin comparison and
-scan shift pass.
+tree settings of commit cc2c928 and ended "SIGNOFF FAIL mme_b0: 28 passed;
+failed: clocks" on 7 register clock pins at 71.1 ps (the cause that r21
+removed in A0). Run r23 built B0's hand-off views from that database and
+checked 284 of its 544 DRC windows (0 violations).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock setup at SS, extracted (sign-off) | 0 ps | +6.6 ps (before the ECO: -18.3 ps; r12: +11.4 ps; r17's database with the 15 ps swap margin of commit 939f043: +17.4 ps, sign-off slack group only, r20) | r17 |
-| hold at SS and FF, extracted (sign-off) | 0 ps | +10.2 ps (r12: +8.0 ps) | r17 |
-| routing and DRC (sign-off) | 0 | 0 router violations; 0 DRC violations on the 116 of 578 windows that the deck ran | r17 |
-| LVS (sign-off) | pass | pass (metal and vias traced to the cells' pins; the kit has no device-level deck) | r17 |
-| equivalence, RTL comparison, gate-level runs (sign-off) | pass | pass; 24 of 24 gate-level runs | r17 |
-| slew, capacitance, fanout (sign-off) | Liberty and SDC limits | pass | r17 |
-| clock-pin slew at TT (sign-off) | 60 ps | **fail**: 3 of 19,948 register clock pins, 67.5 ps (r12: pass) | r17 |
-| scan port buffers, port budgets (sign-off) | a buffer on each port; the locked budgets | pass | r17 |
-| power (sign-off) | computed | 64.80 mW at TT on the bench workload | r17 |
-| static IR drop (sign-off) | 3% per rail | 1.57% (VSS), 1.27% (VDD) | r17 |
-| die area (sign-off goal) | at most 56,361 um2 | 56,360.8 um2 | r17 |
-| global-route overflow | 0 | 0 | r17 |
+| core clock setup at SS, extracted (sign-off) | 0 ps | +17.9 ps, TNS 0 (before the ECO: -12.5 ps; r17: +6.6 ps; r12: +11.4 ps) | r21 |
+| hold at SS and FF, extracted (sign-off) | 0 ps | +21.2 ps at SS, +10.0 ps at FF (r17: +10.2 ps; r12: +8.0 ps) | r21 |
+| routing and DRC (sign-off) | 0 | 0 router violations; 0 DRC violations on the 116 of 578 windows that the deck ran | r21 |
+| LVS (sign-off) | pass | pass (metal and vias traced to the cells' pins; the kit has no device-level deck) | r21 |
+| equivalence, RTL comparison, gate-level runs (sign-off) | pass | pass; 24 of 24 gate-level runs | r21 |
+| slew, capacitance, fanout (sign-off) | Liberty and SDC limits | pass | r21 |
+| clock-pin slew at TT (sign-off) | 60 ps | pass (r17: 3 pins at 67.5 ps) | r21 |
+| scan port buffers, port budgets (sign-off) | a buffer on each port; the locked budgets | pass | r21 |
+| power (sign-off) | computed | 70.93 mW at TT on the bench workload (r17: 64.80 mW) | r21 |
+| static IR drop (sign-off) | 3% per rail | 1.62% (VSS), 1.29% (VDD) | r21 |
+| die area (sign-off goal) | at most 56,361 um2 | 56,360.8 um2 | r21 |
+| global-route overflow | 0 | 0 | r21 |
 | cycles per machine x machines per step | at most 432 | 54 x 8 = 432 | bench workload |
 | machines per step | at least 6 | 8 | bench workload |
 | turnaround | at most 160 cycles | 148 cycles (worst of 32) | bench workload |
-| utilization (cells, taps, macros over the core) | 51 +- 1% | 50.9% routed (own check) | r17 |
-| SLVT share of cells | at most 35% | 6.4% routed (own check) | r17 |
-| cells | planned 141,000 (ceiling 282,000) | 141,242 synthesized, 152,785 after routing | r17 |
-| scan chains | at most 800 flops each | 26 chains, 794 flops at most, all 26 shift through on the final database | r17 |
-| RTL coverage | 90% of lines and branches | 100% of lines, 99.8% of branches after four exclusions | bench (the group passed again in r17) |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | bench (the group passed again in r17) |
-| core_clk insertion delay (own check) | at most 333 ps | **fail**: 357.4 ps at SS (270.4/305.8 min/mean), 226.4 ps at FF; SRAMs up to 357.3 ps at SS | r17 |
-| core_clk skew (own check) | at most 111 ps | 87.0 ps at SS, 63.4 ps at FF | r17 |
-| SRAM clock from the register mean (own check) | at most 55.5 ps | 51.5 ps at SS, 47.3 ps at FF | r17 |
+| utilization (cells, taps, macros over the core) | 51 +- 1% | 51.3% routed (own check) | r21 |
+| SLVT share of cells | at most 35% | 6.9% routed (own check) | r21 |
+| cells | planned 141,000 (ceiling 282,000) | 141,242 synthesized, 153,871 after routing | r21 |
+| scan chains | at most 800 flops each | 26 chains, all 26 shift through on the final database | r21 |
+| RTL coverage | 90% of lines and branches | 100% of lines, 99.8% of branches after four exclusions | bench (the group passed again in r21) |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | bench (the group passed again in r21) |
+| core_clk insertion delay (own check) | at most 333 ps | **fail**: 354.5 ps at SS (270.8/308.9 min/mean), 224.2 ps at FF; SRAMs up to 349.8 ps at SS | r21 |
+| core_clk skew (own check) | at most 111 ps | 83.7 ps at SS, 61.1 ps at FF | r21 |
+| SRAM clock from the register mean (own check) | at most 55.5 ps | 40.9 ps at SS, 38.5 ps at FF | r21 |
 
 Stepping B0, run r19 (from r18's refit of r12's A0, tree settings of
 commit cc2c928):
@@ -78,7 +80,7 @@ commit cc2c928):
 | die area | at most 0.95 of A0 (53,543 um2) and 56,361 um2 | 53,536 um2 |
 | setup at SS, hold at FF (sign-off) | 0 ps | +5.2 ps, +8.0 ps |
 | power at TT, static IR drop | computed, 3% per rail | 64.90 mW; 1.26% VDD, 1.57% VSS |
-| routing, DRC, LVS | 0, 0, pass | 0 router violations, 0 DRC on 109 of 544 windows, pass |
+| routing, DRC, LVS | 0, 0, pass | 0 router violations, 0 DRC on 284 of 544 windows (sign-off's 109 and three more draws, run r23), pass |
 | utilization, SLVT share (own check) | 54 +- 1%, at most 35% | 53.6%, 6.4% |
 | core_clk insertion, skew, SRAM offset at SS (own check) | 333, 111, 55.5 ps | **fail**: 362.5 ps (253.8/307.7 min/mean), 108.7 ps, 44.0 ps |
 | pin comparison with A0, scan shift (own checks) | pass | pass, 26 of 26 chains |
@@ -104,8 +106,13 @@ Closed at this commit:
   SRAM clock buffers, scan enable tree, scan port buffers), port register
   balancing and repair hooks (flow/)
 - the timing ECO stage on the routed database (`make eco`, flow/eco.tcl):
-  its swap mode mends setup on the routed layout (r12: -19.6 to +11.4 ps)
-- CI in about 17 minutes (run r16)
+  its swap mode mends setup on the routed layout to a 15 ps margin (r21:
+  -12.5 to +17.9 ps at sign-off)
+- clock-pin slew at TT in A0 (r21: pass with the builder's default leaves)
+- hand-off views of both steppings (`make views`, run r21 for A0 and r23
+  for B0), pin tables with coordinates (`make pin-tables`, doc/pins_*.csv)
+- CI in about 17 minutes (run r16; 15 min on a clean clone of commit
+  996267c with an empty HOME, 8 passed, 0 failed)
 - own checks: four-state reset simulation, scan shift through every chain,
   utilization against the stepping's target, SLVT share and clock figures,
   floorplan and scan check, and the pin comparison between the steppings
@@ -117,31 +124,31 @@ Closed at this commit:
 
 Open, with the reasons in signoff/pending and runs/:
 
-- clock-pin slew at TT: 3 pins in A0 (r17, 67.5 ps) and 7 in B0 (r19,
-  71.1 ps) against 60 ps, from register leaves of 30 sinks routed on M2
-  and M3; commit 7700dba goes back to the builder's default leaves, which
-  passed in r12, but has not had a routed run
-- core_clk insertion at SS (r17: 357.4 ps; B0 r19: 362.5 ps; own limit
-  333 ps); the latest branches are clock gates whose clock nets carry 83 to
-  170 ps of slew (run r20), and a trial that cut those nets made it worse
-- setup margin: r17 signed off at +6.6 ps (r12: +11.4 ps); the ECO's new
-  15 ps swap margin gave +17.4 ps and hold +10.2 ps on r17's database
-  (sign-off's slack group, run r20) but has not run inside a `make signoff`
-- `make signoff` takes about 5 hours for A0 alone (r17: 4 h 58 min), over
-  the 4 hours asked of A0 and far from a release run of A0 and B0 in one
-  session; `make signoff` does not build B0 yet
-- detailed routing peaks near 49 GB on a 47 GB machine and needs a swap
-  file; the cause is not the thread count, the allocator or the stored
+- core_clk insertion at SS, own limit 333 ps: A0 r21 354.5 ps at the
+  registers and 349.8 ps at the SRAMs, B0 r19 362.5 ps. Run r22 found the
+  delay in the pin-to-centre trunk (89 ps), the macro tree above the gates
+  (104 ps) and two buffer levels under every gate, with the lane SRAMs at
+  the end of long stubs; commit 996267c takes one level out under every
+  gate and gives each lane SRAM a gate of its own (-31.6 ps and -49.9 ps at
+  global route on r17's placement) but has not been routed
+- setup after global route of the new tree: one endpoint at -7.9 ps
+  before the ECO stage (r22); r21's ECO stage gave +17.9 ps on the old tree
+- `make signoff` takes 4 h 42 min for A0 alone (r21), over the 4 hours
+  asked of A0 and far from a release run of A0 and B0 in one session;
+  `make signoff` does not build B0
+- detailed routing peaks at 48.8 GB (r21) on a 47 GB machine and needs a
+  swap file; the cause is not the thread count, the allocator or the stored
   routes (run r15), and no setting was found that bounds it
 - the ECO stage's routed mode (`ECO_ROUTE=1`) passes its DRT-1231 stop on
   retry but has not converged (run r15: 4,292 router violations in its third
-  pass when it was stopped)
-- the DRC deck ran on 116 of 578 windows (sign-off's sampling); the other
-  windows have not been checked
-- stepping B0 has been routed and signed off once (run r19, from r12's A0
-  with the older tree): FAIL on the clock-pin slew; its views are not
-  done
-- the hand-off views were built for r12's A0 only; release 1.0 is not done
+  pass when it was stopped); not retried since
+- DRC windows: A0 r21 116 of 578 in sign-off's draw (A0_DRC_EXTRA); B0 r19
+  284 of 544; the other windows have not been checked
+- stepping B0 was routed and signed off once (run r19, from r12's A0 with
+  the older tree): FAIL on the clock-pin slew; it has not been rebuilt from
+  r21's A0 or from the current tree
+- release 1.0 is not declared; the hand-off views exist for r21's A0 and
+  r19's B0 (integration notes, sections 2.6 and 5.1)
 
 ## Running
 
@@ -179,7 +186,7 @@ signoff-run`, with `SIGNOFF_FLAGS=--record` to renew runs/signoff.csv), the
 scan shift through every chain (`make scan-shift`), the four-state reset
 check and the layout figures (`make final-checks`). It ends with a line `N
 passed, M failed`. It ran whole as one command from a clean checkout in run
-r12 (4 h 57 min at `FLOW_CORES=10`).
+r21 (4 h 42 min at `FLOW_CORES=15`; r12: 4 h 57 min at `FLOW_CORES=10`).
 
 The own checks that need a layout were each seen to fail on a bad input:
 `make scan-shift-broken` on a netlist with one link of chain 7 cut (it
