@@ -131,3 +131,15 @@ the ``make signoff`` command, whose first sign-off run failed on the stale
 rows and whose own final checks failed on the insertion delay. So item 3
 of the closure (one ``make signoff`` with every own script passing) is
 not met.
+
+5 Further DRC windows
+=====================
+
+``signoff run signoff/mme.toml --only drc --seed 1 -j 3 --out
+build/signoff/drc_a0_s1`` on r21's database (29 min 26 s, beside the
+recorded run) ended ``PASS drc 3 of 3 items passed``: 0 violations on 116
+more windows, 67,800 stock markers. Counted from the clipped window
+layouts as in run r23, the two draws cover 195 distinct windows of A0's
+578; the count could not place three of the 232 window files on a window of
+their own (two in sign-off's draw, one in seed 1's), so the true number
+lies between 195 and 198. The other windows have not been checked.

@@ -142,8 +142,9 @@ Open, with the reasons in signoff/pending and runs/:
 - the ECO stage's routed mode (`ECO_ROUTE=1`) passes its DRT-1231 stop on
   retry but has not converged (run r15: 4,292 router violations in its third
   pass when it was stopped); not retried since
-- DRC windows: A0 r21 116 of 578 in sign-off's draw (A0_DRC_EXTRA); B0 r19
-  284 of 544; the other windows have not been checked
+- DRC windows: A0 r21 195 to 198 of 578 (sign-off's draw and seed 1, run
+  r21), B0 r19 284 of 544 (run r23), all with 0 violations; the other
+  windows have not been checked
 - stepping B0 was routed and signed off once (run r19, from r12's A0 with
   the older tree): FAIL on the clock-pin slew; it has not been rebuilt from
   r21's A0 or from the current tree
