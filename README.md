@@ -13,7 +13,10 @@ as the level `mme`.
 ## Status
 
 This is stepping A0 with stepping B0 built once as an ECO of an older A0.
-**Neither stepping is signed off, and release 1.0 is not declared.** The
+**Release 1.0 is not declared.** A0's routed database of run r21 (commit
+f7cb831) has SIGNOFF PASS from the sign-off command, but its own final
+checks miss the insertion limit and the tree has changed since; stepping
+B0 is not signed off. The
 RTL is frozen at commit 50fcc77 (unchanged since), and the A0 outline of
 330 x 165 um (die 333.99 x 168.75 um, 56,361 um2) is fixed in
 flow/config.mk (specification, section 7.1).
@@ -23,8 +26,7 @@ SIGNOFF_FLAGS=--record` run whole on a clean checkout of commit f7cb831
 beside the locked limits (4 h 42 min, detailed route peak 48.8 GB with a
 swap file). Its sign-off run failed only on two stale pending rows (the
 clock-pin slew, which now passes); on the same database, with those rows
-removed (commit 36f1908), the recorded sign-off run on the same database
-ended "SIGNOFF PASS mme: 28 passed" (41 min; runs/signoff.csv). That PASS
+removed (commit 36f1908), the recorded sign-off run ended "SIGNOFF PASS mme: 28 passed" (41 min; runs/signoff.csv). That PASS
 is of A0's database and the sign-off command only: `make signoff` itself
 ended "2 passed, 2 failed" (the first sign-off run, and the own final
 checks), and the own final checks miss the core_clk insertion at SS:
