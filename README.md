@@ -113,7 +113,7 @@ Closed at this commit:
 - clock-pin slew at TT in A0 (r21: pass with the builder's default leaves)
 - hand-off views of both steppings (`make views`, run r21 for A0 and r23
   for B0), pin tables with coordinates (`make pin-tables`, doc/pins_*.csv)
-- CI in about 17 minutes (run r16; 15 min on a clean clone of commit
+- CI in about 17 minutes (run r16; 16 min on a clean clone of commit f1d2303, and 15 min on one of commit
   996267c with an empty HOME, 8 passed, 0 failed)
 - own checks: four-state reset simulation, scan shift through every chain,
   utilization against the stepping's target, SLVT share and clock figures,
