@@ -67,7 +67,15 @@ add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 1.6 -pitch $m9_pitch \
 # Vias. pdngen's default arrays between M6 and M7 stand 34 nm apart, where
 # the deck wants 45 nm, and its M8 to M9 arrays break the layout checks, so
 # both are given a cut pitch.
-add_pdn_connect -grid core -layers {M1 M2}
+#
+# The M1 and M2 rails overlap along each whole row. pdngen's default array
+# there puts a V1 cut every 40 nm: 4.77 million cuts on A0, 94% of all V1
+# shapes, which the detailed router loads into every worker of a pass (its
+# memory grew to 45 GB in the first pass). One cut every 0.54 um, two
+# row heights, leaves 0.32 million. The current that a rail carries between
+# two cuts is that of under one cell, so the drop this adds is negligible
+# against the 3% budget; sign-off's ir group measures it.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
