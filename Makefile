@@ -8,6 +8,7 @@ BUILD   ?= build
 
 .PHONY: pin-tables all model-test cases cases-check unit reset-x bench-signoff early ci place-timing place-figures place-picture \
 	scan-shift scan-shift-broken final-checks final-checks-bad power-sources signoff-run signoff \
+	signoff-a0 signoff-steps b0-signoff-run b0-scan-shift \
 	b0-refit b0-checks b0-cts b0-grt b0-route b0-finish b0-eco b0 b0-power-sources b0-final-checks \
 	pin-compare pin-compare-bad views
 
@@ -195,20 +196,29 @@ views:
 	ls -l $(VIEWS_DIR)
 
 # ----------------------------------------------------------------------------
-# Whole sign-off: the flow to GDS, the timing ECO, signoff and the own
-# checks, all on the ECO variant's database
+# Whole sign-off. signoff-a0 builds A0 to GDS with its timing ECO, then runs
+# sign-off and the own checks on the ECO variant's database. signoff does the
+# same for A0 and then B0: A0's sign-off steps run beside B0's flow, which
+# needs only A0's final database, and B0's steps follow.
 # ----------------------------------------------------------------------------
 
-SIGNOFF_STEPS ?= signoff-run scan-shift reset-x final-checks
+SIGNOFF_STEPS    ?= signoff-run scan-shift reset-x final-checks
+B0_SIGNOFF_STEPS ?= b0-signoff-run b0-scan-shift b0-final-checks pin-compare
+RELEASE_LOGS      = $(BUILD)/release
 
 signoff-run:
 	$(SIGNOFF) run signoff/mme.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mme
 
-signoff:
-	$(MAKE) --no-print-directory finish
-	$(MAKE) --no-print-directory eco
+b0-signoff-run:
+	$(SIGNOFF) run signoff/mme_b0.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/mme_b0
+
+b0-scan-shift:
+	$(MAKE) --no-print-directory scan-shift FLOW_VARIANT=b0
+
+# Runs every step of STEPS, names the failed ones and fails if any failed
+signoff-steps:
 	@pass=0; fail=0; failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(STEPS); do \
 	  echo "==== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass+1)); \
 	  else fail=$$((fail+1)); failed="$$failed $$step"; fi; \
@@ -216,6 +226,27 @@ signoff:
 	echo "failed steps:$${failed:- none}"; \
 	echo "$$pass passed, $$fail failed"; \
 	test $$fail -eq 0
+
+signoff-a0:
+	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_STEPS)"
+
+signoff:
+	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory eco
+	rm -rf $(RELEASE_LOGS) && mkdir -p $(RELEASE_LOGS)
+	@( $(MAKE) --no-print-directory signoff-steps STEPS="$(SIGNOFF_STEPS)" \
+	    > $(RELEASE_LOGS)/a0_steps.log 2>&1; echo $$? > $(RELEASE_LOGS)/a0_steps.rc ) & a0=$$!; \
+	echo "A0 sign-off steps beside B0's flow (log $(RELEASE_LOGS)/a0_steps.log)"; \
+	$(MAKE) --no-print-directory b0 > $(RELEASE_LOGS)/b0_flow.log 2>&1; b0=$$?; \
+	wait $$a0; a0=$$(cat $(RELEASE_LOGS)/a0_steps.rc); \
+	cat $(RELEASE_LOGS)/a0_steps.log; tail -40 $(RELEASE_LOGS)/b0_flow.log; \
+	if [ $$b0 -eq 0 ]; then \
+	  $(MAKE) --no-print-directory signoff-steps STEPS="$(B0_SIGNOFF_STEPS)"; b0steps=$$?; \
+	else b0steps=1; echo "B0 flow failed: its steps are not run"; fi; \
+	echo "A0 steps: $$( [ $$a0 -eq 0 ] && echo pass || echo fail ), B0 flow: $$( [ $$b0 -eq 0 ] && echo pass || echo fail ), B0 steps: $$( [ $$b0steps -eq 0 ] && echo pass || echo fail )"; \
+	test $$a0 -eq 0 && test $$b0 -eq 0 && test $$b0steps -eq 0
 
 # ----------------------------------------------------------------------------
 # Stepping B0: A0's final database refitted to the narrower outline, then

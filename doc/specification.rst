@@ -693,7 +693,11 @@ launch and capture path (0.1 x 333 ps) within the 30 ps setup uncertainty.
 
 The grid uses M1 and M2 followpin rails, M5 and M6 straps, and M7, M8 and M9
 straps up to the chip's supply. M8 and M9 carry supply only and signal
-routing stops at M7. Each SRAM's M4 supply stripes are joined by M5 straps in
+routing stops at M7. The M1 and M2 rails of a row overlap along its whole
+length and are joined by one V1 cut every 0.54 um (two row heights). The
+grid generator's default array there, one cut every 40 nm, made 4.77 million
+cuts, 94% of the die's V1 shapes, which the detailed router loads into each
+of its workers (run r25). Each SRAM's M4 supply stripes are joined by M5 straps in
 a macro grid. The chip's bumps feed each rail on M9 with one VDD and one VSS
 bump in every 40 um x 40 um tile, offset by 20 um, and each bump's 16 um pad
 is given to sign-off as the points where M9 straps run under it. The bump
