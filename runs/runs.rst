@@ -44,6 +44,7 @@ r20   r17 ECO at 15 ps margin   sign-off slack   +17.4        0          +10.2  
 r21   make signoff, f7cb831     sign-off run     +17.9        0          +10.0   0        0     21,385
 r22   tree trials on r17        global route     -7.9         -7.9       +20.0   0        --    --
 r23   B0 views, DRC windows     sign-off drc     --           --         --      --       0     --
+r25   router memory, r21 GRT    first DRT pass   --           --         --      --       53,801 --
 ===== ========================= ================ ============ ========== ======= ======== ===== ============
 
 Run r05 is the mutant check of the bench, with no flow run. Run r08's
@@ -73,7 +74,10 @@ checkout, and its recorded sign-off run), r22_tree_trials.rst (where
 core_clk's insertion accumulates, and five tree trials on r17's placement;
 its row gives the flow's figures after global-route repair of trial e) and
 r23_b0_views_drc.rst (B0's hand-off views and further DRC windows on r19's
-layout, no flow run).
+layout, no flow run) and r25_drt_memory.rst (what holds the detailed
+router's memory: the M1-M2 rail vias; a first routing pass on r21's
+global-route database with a coarser via pitch; its DRC column is the
+router's violation count after that first pass).
 Run r15's slacks are the ECO stage's own after its repair, on r12's
 extracted parasitics, before the route.
 
