@@ -136,6 +136,7 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL   = $(MME_ROOT)/flow/grt_layers.tcl
 export PRE_FINAL_REPORT_TCL  = $(MME_ROOT)/flow/layer_rc.tcl
 
 # The platform's technology LEF has no antenna rules and its cells no

@@ -45,6 +45,7 @@ r21   make signoff, f7cb831     sign-off run     +17.9        0          +10.0  
 r22   tree trials on r17        global route     -7.9         -7.9       +20.0   0        --    --
 r23   B0 views, DRC windows     sign-off drc     --           --         --      --       0     --
 r25   router memory, r21 GRT    first DRT pass   --           --         --      --       53,801 --
+r26   GRT room on M2 and M3     global route     +0.1         0          +20.0   0        --    --
 ===== ========================= ================ ============ ========== ======= ======== ===== ============
 
 Run r05 is the mutant check of the bench, with no flow run. Run r08's
@@ -77,7 +78,10 @@ r23_b0_views_drc.rst (B0's hand-off views and further DRC windows on r19's
 layout, no flow run) and r25_drt_memory.rst (what holds the detailed
 router's memory: the M1-M2 rail vias; a first routing pass on r21's
 global-route database with a coarser via pitch; its DRC column is the
-router's violation count after that first pass).
+router's violation count after that first pass) and r26_grt_layers.rst
+(0.5 on M2 and 0.3 on M3 at global route on r24's tree database; its row
+gives the flow's figures after global-route repair, and its record the
+first detailed pass to 60%).
 Run r15's slacks are the ECO stage's own after its repair, on r12's
 extracted parasitics, before the route.
 

@@ -181,15 +181,21 @@ four-state reset check on a copy of the RTL without the reset of `ctrl_ack`,
 and every unit bench on an expected file with one bit flipped (the unit
 scripts repeat that run every time).
 
-`make signoff` runs the flow to GDS (`make finish`), the timing ECO stage
-on the routed database (`make eco`, into the flow variant `a0_eco`; `make
-eco ECO_ROUTE=1` for the mode with new cells and rerouting), and then the
-whole `signoff run signoff/mme.toml` on the ECO variant (`make
+`make signoff-a0` runs the flow to GDS (`make finish`), the timing ECO
+stage on the routed database (`make eco`, into the flow variant `a0_eco`;
+`make eco ECO_ROUTE=1` for the mode with new cells and rerouting), and then
+the whole `signoff run signoff/mme.toml` on the ECO variant (`make
 signoff-run`, with `SIGNOFF_FLAGS=--record` to renew runs/signoff.csv), the
 scan shift through every chain (`make scan-shift`), the four-state reset
 check and the layout figures (`make final-checks`). It ends with a line `N
-passed, M failed`. It ran whole as one command from a clean checkout in run
-r21 (4 h 42 min at `FLOW_CORES=15`; r12: 4 h 57 min at `FLOW_CORES=10`).
+passed, M failed`. Up to commit d4671e3 this was `make signoff`, which ran
+whole from a clean checkout in runs r21 and r24.
+
+`make signoff` is the release run of both steppings: A0 as above, then
+A0's sign-off steps beside B0's flow (`make b0`, which needs only A0's
+final database), then B0's steps (`signoff run signoff/mme_b0.toml`, the
+scan shift and final checks of B0, and the pin comparison). Logs of the
+parallel part go to build/release/. It has not yet run whole.
 
 The own checks that need a layout were each seen to fail on a bad input:
 `make scan-shift-broken` on a netlist with one link of chain 7 cut (it
@@ -211,9 +217,10 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `a0` by default, which sign-off reads), `make cases` (regenerates
 tests/cases from the model), `make power-sources` (regenerates the bump feed
 points in signoff/mme.power.toml). Build results go to build/, which is
-never committed. Detailed routing at this size needs about 49 GB of memory
-(run r12: 49.0 GB at 10 threads), more than the 47 GB of the machine, so a
-swap file of about 24 GB must be on (run r15).
+never committed. Detailed routing held 48 to 49 GB on the 47 GB machine up
+to run r21 and needed a swap file; the grid's M1-M2 vias at a coarser
+pitch (commit d4671e3, run r25) took 13 GB off the first pass. Whether the
+whole route now fits without swap is measured in run r24.
 
 ## Layout of the repository
 
