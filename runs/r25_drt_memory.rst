@@ -87,4 +87,5 @@ changes.
 
 What this probe did not show: the peak of a whole route (r21's second
 pass reached 47.7 GB, 2.3 GB over its first). Run r24 is the whole route
-of the flow with this grid.
+of the flow with this grid: it peaked at 39.5 GB (first pass 36.1 GB),
+with no swap in use, and its passes took no more CPU time than r21's.

@@ -44,7 +44,8 @@ r20   r17 ECO at 15 ps margin   sign-off slack   +17.4        0          +10.2  
 r21   make signoff, f7cb831     sign-off run     +17.9        0          +10.0   0        0     21,385
 r22   tree trials on r17        global route     -7.9         -7.9       +20.0   0        --    --
 r23   B0 views, DRC windows     sign-off drc     --           --         --      --       0     --
-r25   router memory, r21 GRT    first DRT pass   --           --         --      --       53,801 --
+r24   make signoff, d4671e3     sign-off run     +18.6        0          +3.7    0        0     21,312
+r25   router memory, r21 GRT    first DRT pass   --           --         --      --       53.8k --
 r26   GRT room on M2 and M3     global route     +0.1         0          +20.0   0        --    --
 ===== ========================= ================ ============ ========== ======= ======== ===== ============
 
@@ -75,10 +76,12 @@ checkout, and its recorded sign-off run), r22_tree_trials.rst (where
 core_clk's insertion accumulates, and five tree trials on r17's placement;
 its row gives the flow's figures after global-route repair of trial e) and
 r23_b0_views_drc.rst (B0's hand-off views and further DRC windows on r19's
-layout, no flow run) and r25_drt_memory.rst (what holds the detailed
+layout, no flow run), r24_make_signoff.rst (``make signoff`` of commit
+d4671e3 from a clean checkout: SIGNOFF PASS with every own script
+passing) and r25_drt_memory.rst (what holds the detailed
 router's memory: the M1-M2 rail vias; a first routing pass on r21's
 global-route database with a coarser via pitch; its DRC column is the
-router's violation count after that first pass) and r26_grt_layers.rst
+router's violation count after that first pass, 53,801) and r26_grt_layers.rst
 (0.5 on M2 and 0.3 on M3 at global route on r24's tree database; its row
 gives the flow's figures after global-route repair, and its record the
 first detailed pass to 60%).
@@ -98,4 +101,5 @@ mme_r08_global_route.png shows run r08 after global routing, and
 mme_r09_route.png, mme_r10_route.png and mme_r12_route.png show runs r09,
 r10 and r12 after detailed routing (r12 after its ECO stage), and
 mme_r19_b0_route.png shows stepping B0 of run r19 after its ECO stage,
-and mme_r21_route.png shows run r21 after its ECO stage.
+mme_r21_route.png shows run r21 after its ECO stage, and mme_r24_route.png
+shows run r24 after its ECO stage.

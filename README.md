@@ -8,70 +8,58 @@ machines' currents, torque, speed and angle. It is an ASAP7 block timed at
 900 MHz at the SS corner (0.63 V, 100 C), with ten SRAM macros, hardened flat
 as the level `mme`.
 
-![mme after detailed routing and the ECO stage, run r21](runs/mme_r21_route.png)
+![mme after detailed routing and the ECO stage, run r24](runs/mme_r24_route.png)
 
 ## Status
 
 This is stepping A0 with stepping B0 built once as an ECO of an older A0.
-**Release 1.0 is not declared.** A0's routed database of run r21 (commit
-f7cb831) has SIGNOFF PASS from the sign-off command, but its own final
-checks miss the insertion limit and the tree has changed since; stepping
-B0 is not signed off. The
-RTL is frozen at commit 50fcc77 (unchanged since), and the A0 outline of
-330 x 165 um (die 333.99 x 168.75 um, 56,361 um2) is fixed in
+**Release 1.0 is not declared.** A0 is signed off: run r24, `make signoff
+FLOW_CORES=15 SIGNOFF_FLAGS=--record` run whole on a clean checkout of
+commit d4671e3 beside the locked limits with an empty build folder (at
+that commit `make signoff` built A0 only; it is now `make signoff-a0`),
+ended "4 passed, 0 failed": "SIGNOFF PASS mme: 28 passed", the scan shift
+through all 26 chains, the four-state reset check and every own final
+check, the core_clk insertion limit included (329.5 ps at SS against 333
+ps). It took 4 h 06 min, with a detailed-route peak of 39.5 GB and no swap
+in use. Stepping B0 is not signed off and has not been rebuilt from this
+A0. The RTL is frozen at commit 50fcc77 (unchanged since), and the A0
+outline of 330 x 165 um (die 333.99 x 168.75 um, 56,361 um2) is fixed in
 flow/config.mk (specification, section 7.1).
 
-The A0 figures below come from run r21: `make signoff FLOW_CORES=15
-SIGNOFF_FLAGS=--record` run whole on a clean checkout of commit f7cb831
-beside the locked limits (4 h 42 min, detailed route peak 48.8 GB with a
-swap file). Its sign-off run failed only on two stale pending rows (the
-clock-pin slew, which now passes); on the same database, with those rows
-removed (commit 36f1908), the recorded sign-off run ended "SIGNOFF PASS mme: 28 passed" (41 min; runs/signoff.csv). That PASS
-is of A0's database and the sign-off command only: `make signoff` itself
-ended "2 passed, 2 failed" (the first sign-off run, and the own final
-checks), and the own final checks miss the core_clk insertion at SS:
-354.5 ps at the registers and 349.8 ps at the SRAMs against 333 ps.
-
-Commit 996267c, after r21, changes the tree (run r22): the gates drive
-their leaves without the builder's root buffer, and each lane SRAM has a
-clock gate of its own. On r17's placement that moved the latest register
-31.6 ps and the latest SRAM 49.9 ps earlier at global route, and the SRAM
-offset from 62.2 to 16.6 ps; it has not been routed, so no routed figure
-of the current tree exists. B0's refit of an A0 database of this commit
-expects 220 clock gates (`MME_A0_GATES=212` for r21's).
-
-Stepping B0 (run r19) was routed from run r18's refit of r12's A0 with the
-tree settings of commit cc2c928 and ended "SIGNOFF FAIL mme_b0: 28 passed;
-failed: clocks" on 7 register clock pins at 71.1 ps (the cause that r21
-removed in A0). Run r23 built B0's hand-off views from that database and
-checked 284 of its 544 DRC windows (0 violations).
+All A0 figures below come from run r24 (commit d4671e3). Commits after it
+change the flow in one place, the global route's room on M2 and M3
+(commit 6d98f2b, run r26, judged at global route and the router's first
+pass only), and `make signoff`, which now builds A0 and B0; neither has
+run whole.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock setup at SS, extracted (sign-off) | 0 ps | +17.9 ps, TNS 0 (before the ECO: -12.5 ps; r17: +6.6 ps; r12: +11.4 ps) | r21 |
-| hold at SS and FF, extracted (sign-off) | 0 ps | +21.2 ps at SS, +10.0 ps at FF (r17: +10.2 ps; r12: +8.0 ps) | r21 |
-| routing and DRC (sign-off) | 0 | 0 router violations; 0 DRC violations on the 116 of 578 windows that the deck ran | r21 |
-| LVS (sign-off) | pass | pass (metal and vias traced to the cells' pins; the kit has no device-level deck) | r21 |
-| equivalence, RTL comparison, gate-level runs (sign-off) | pass | pass; 24 of 24 gate-level runs | r21 |
-| slew, capacitance, fanout (sign-off) | Liberty and SDC limits | pass | r21 |
-| clock-pin slew at TT (sign-off) | 60 ps | pass (r17: 3 pins at 67.5 ps) | r21 |
-| scan port buffers, port budgets (sign-off) | a buffer on each port; the locked budgets | pass | r21 |
-| power (sign-off) | computed | 70.93 mW at TT on the bench workload (r17: 64.80 mW) | r21 |
-| static IR drop (sign-off) | 3% per rail | 1.62% (VSS), 1.29% (VDD) | r21 |
-| die area (sign-off goal) | at most 56,361 um2 | 56,360.8 um2 | r21 |
-| global-route overflow | 0 | 0 | r21 |
+| core clock setup at SS, extracted (sign-off) | 0 ps | +18.6 ps, TNS 0 (before the ECO: -9.8 ps; r21: +17.9 ps) | r24 |
+| hold at SS and FF, extracted (sign-off) | 0 ps | +24.2 ps at SS, +3.7 ps at FF (r21: +10.0 ps at FF) | r24 |
+| routing and DRC (sign-off) | 0 | 0 router violations; 0 DRC violations on the 116 of 578 windows that the deck ran | r24 |
+| LVS (sign-off) | pass | pass (metal and vias traced to the cells' pins; the kit has no device-level deck) | r24 |
+| equivalence, RTL comparison, gate-level runs (sign-off) | pass | pass; 24 of 24 gate-level runs | r24 |
+| slew, capacitance, fanout (sign-off) | Liberty and SDC limits | pass | r24 |
+| clock-pin slew at TT (sign-off) | 60 ps | pass, largest 36.9 ps | r24 |
+| scan port buffers, port budgets (sign-off) | a buffer on each port; the locked budgets | pass | r24 |
+| power (sign-off) | computed | 70.89 mW at TT on the bench workload (clock 14.88 mW) | r24 |
+| static IR drop (sign-off) | 3% per rail | 1.62% (VSS), 1.29% (VDD) | r24 |
+| die area (sign-off goal) | at most 56,361 um2 | 56,360.8 um2 | r24 |
+| global-route overflow | 0 | 0 | r24 |
 | cycles per machine x machines per step | at most 432 | 54 x 8 = 432 | bench workload |
 | machines per step | at least 6 | 8 | bench workload |
 | turnaround | at most 160 cycles | 148 cycles (worst of 32) | bench workload |
-| utilization (cells, taps, macros over the core) | 51 +- 1% | 51.3% routed (own check) | r21 |
-| SLVT share of cells | at most 35% | 6.9% routed (own check) | r21 |
-| cells | planned 141,000 (ceiling 282,000) | 141,242 synthesized, 153,871 after routing | r21 |
-| scan chains | at most 800 flops each | 26 chains, all 26 shift through on the final database | r21 |
-| RTL coverage | 90% of lines and branches | 100% of lines, 99.8% of branches after four exclusions | bench (the group passed again in r21) |
-| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | bench (the group passed again in r21) |
-| core_clk insertion delay (own check) | at most 333 ps | **fail**: 354.5 ps at SS (270.8/308.9 min/mean), 224.2 ps at FF; SRAMs up to 349.8 ps at SS | r21 |
-| core_clk skew (own check) | at most 111 ps | 83.7 ps at SS, 61.1 ps at FF | r21 |
-| SRAM clock from the register mean (own check) | at most 55.5 ps | 40.9 ps at SS, 38.5 ps at FF | r21 |
+| utilization (cells, taps, macros over the core) | 51 +- 1% | 51.2% routed (own check) | r24 |
+| SLVT share of cells | at most 35% | 7.0% routed (own check) | r24 |
+| cells | planned 141,000 (ceiling 282,000) | 141,242 synthesized, 153,296 after routing | r24 |
+| scan chains | at most 800 flops each | 26 chains, all 26 shift through on the final database | r24 |
+| RTL coverage | 90% of lines and branches | 100% of lines, 99.8% of branches after four exclusions | bench (the group passed again in r24) |
+| mutants | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | bench (the group passed again in r24) |
+| core_clk insertion delay (own check) | at most 333 ps | 329.5 ps at SS (253.4/301.6 min/mean), 211.0 ps at FF; SRAMs up to 323.0 ps at SS | r24 |
+| core_clk skew (own check) | at most 111 ps | 76.1 ps at SS, 52.1 ps at FF | r24 |
+| SRAM clock from the register mean (own check) | at most 55.5 ps | 21.4 ps at SS, 18.3 ps at FF | r24 |
+| `make signoff` of A0, wall time | 4 h at 15 cores | 4 h 06 min (beside other runs) | r24 |
+| detailed route memory | fits 47 GB without swap | 39.5 GB peak, no swap used | r24 |
 
 Stepping B0, run r19 (from r18's refit of r12's A0, tree settings of
 commit cc2c928):
@@ -108,11 +96,18 @@ Closed at this commit:
   SRAM clock buffers, scan enable tree, scan port buffers), port register
   balancing and repair hooks (flow/)
 - the timing ECO stage on the routed database (`make eco`, flow/eco.tcl):
-  its swap mode mends setup on the routed layout to a 15 ps margin (r21:
-  -12.5 to +17.9 ps at sign-off)
-- clock-pin slew at TT in A0 (r21: pass with the builder's default leaves)
+  its swap mode mends setup on the routed layout to a 15 ps margin (r24:
+  -9.8 to +18.6 ps at sign-off)
+- A0 signed off by one whole `make signoff` from a clean checkout with
+  every own script passing (run r24, commit d4671e3), the core_clk
+  insertion limit included (the tree of commit 996267c, run r22)
+- the detailed router's memory: the M1-M2 rail vias of the grid held 13 GB
+  of it (run r25); at one cut every 0.54 um the whole route peaked at
+  39.5 GB without swap (run r24; r21: 48.8 GB with swap)
+- clock-pin slew at TT in A0 (r24: largest 36.9 ps)
 - hand-off views of both steppings (`make views`, run r21 for A0 and r23
-  for B0), pin tables with coordinates (`make pin-tables`, doc/pins_*.csv)
+  for B0; not yet rebuilt from r24), pin tables with coordinates (`make
+  pin-tables`, doc/pins_*.csv, from r21 and r19)
 - CI in about 17 minutes (run r16; 16 min on a clean clone of commit f1d2303, and 15 min on one of commit
   996267c with an empty HOME, 8 passed, 0 failed)
 - own checks: four-state reset simulation, scan shift through every chain,
@@ -126,30 +121,25 @@ Closed at this commit:
 
 Open, with the reasons in signoff/pending and runs/:
 
-- core_clk insertion at SS, own limit 333 ps: A0 r21 354.5 ps at the
-  registers and 349.8 ps at the SRAMs, B0 r19 362.5 ps. Run r22 found the
-  delay in the pin-to-centre trunk (89 ps), the macro tree above the gates
-  (104 ps) and two buffer levels under every gate, with the lane SRAMs at
-  the end of long stubs; commit 996267c takes one level out under every
-  gate and gives each lane SRAM a gate of its own (-31.6 ps and -49.9 ps at
-  global route on r17's placement) but has not been routed
-- setup after global route of the new tree: one endpoint at -7.9 ps
-  before the ECO stage (r22); r21's ECO stage gave +17.9 ps on the old tree
-- `make signoff` takes 4 h 42 min for A0 alone (r21), over the 4 hours
-  asked of A0 and far from a release run of A0 and B0 in one session;
-  `make signoff` does not build B0
-- detailed routing peaks at 48.8 GB (r21) on a 47 GB machine and needs a
-  swap file; the cause is not the thread count, the allocator or the stored
-  routes (run r15), and no setting was found that bounds it
+- hold at FF is +3.7 ps at sign-off (r24), under the +8.0 ps margin to
+  be kept (r21: +10.0 ps): a register to lane SRAM address path, with the
+  SRAM clocked 35 ps after the register by its own gate; not mended
+- `make signoff` of A0 took 4 h 06 min (r24), 6 min over the 4 hours
+  asked, with other runs beside it; the global-route change of commit
+  6d98f2b (run r26: a fifth fewer router violations in the first pass)
+  is meant to shorten the route but has not run whole
 - the ECO stage's routed mode (`ECO_ROUTE=1`) passes its DRT-1231 stop on
   retry but has not converged (run r15: 4,292 router violations in its third
   pass when it was stopped); not retried since
-- DRC windows: A0 r21 195 to 198 of 578 (sign-off's draw and seed 1, run
-  r21), B0 r19 284 of 544 (run r23), all with 0 violations; the other
+- DRC windows: A0 r24 116 of 578 (sign-off's draw; r21: 195 to 198 with
+  seed 1), B0 r19 284 of 544 (run r23), all with 0 violations; the other
   windows have not been checked
 - stepping B0 was routed and signed off once (run r19, from r12's A0 with
-  the older tree): FAIL on the clock-pin slew; it has not been rebuilt from
-  r21's A0 or from the current tree
+  the older tree): FAIL on the clock-pin slew, and its insertion (362.5 ps)
+  misses 333 ps; it has not been rebuilt from r24's A0 or the current tree
+- `make signoff` now builds A0 and then B0 (A0's sign-off steps beside B0's
+  flow) but has not run whole; with the route at 39.5 GB the two routes
+  still cannot run at once on 47 GB
 - release 1.0 is not declared; the hand-off views exist for r21's A0 and
   r19's B0 (integration notes, sections 2.6 and 5.1)
 
@@ -219,8 +209,8 @@ tests/cases from the model), `make power-sources` (regenerates the bump feed
 points in signoff/mme.power.toml). Build results go to build/, which is
 never committed. Detailed routing held 48 to 49 GB on the 47 GB machine up
 to run r21 and needed a swap file; the grid's M1-M2 vias at a coarser
-pitch (commit d4671e3, run r25) took 13 GB off the first pass. Whether the
-whole route now fits without swap is measured in run r24.
+pitch (commit d4671e3, run r25) took 13 GB off the first pass, and run
+r24's whole route peaked at 39.5 GB with no swap in use.
 
 ## Layout of the repository
 
