@@ -665,7 +665,9 @@ the clock's mean arrival, and the copy's input moves one tree level earlier
 or later where that brings the SRAM closer to the mean. (Hung on register
 leaves, the lane SRAMs came 20 to 55 ps after the mean at SS, from a 25 fF
 pin at the end of a stub of up to 40 um; with gates of their own they came
-within 16.4 ps, run r22, trial e.) The solver-port
+within 16.4 ps, run r22, trial e. Routed, this tree gave 329.5 ps at the
+registers and 323.0 ps at the SRAMs at SS, skew 76.1 ps and an SRAM offset
+of 21.4 ps, run r24.) The solver-port
 flops are balanced to the mean arrival, because their 720 ps budgets leave
 about 360 ps inside the block after uncertainty and 5% OCV. Clock wires are
 estimated on M5. The ctrl_clk tree is small and local to the east band.
