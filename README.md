@@ -105,9 +105,9 @@ Closed at this commit:
   of it (run r25); at one cut every 0.54 um the whole route peaked at
   39.5 GB without swap (run r24; r21: 48.8 GB with swap)
 - clock-pin slew at TT in A0 (r24: largest 36.9 ps)
-- hand-off views of both steppings (`make views`, run r21 for A0 and r23
-  for B0; not yet rebuilt from r24), pin tables with coordinates (`make
-  pin-tables`, doc/pins_*.csv, from r21 and r19)
+- hand-off views of both steppings (`make views`, run r24 for A0 and r23
+  for B0), pin tables with coordinates (`make pin-tables`, doc/pins_*.csv,
+  from r24 and r19)
 - CI in about 17 minutes (run r16; 16 min on a clean clone of commit f1d2303, and 15 min on one of commit
   996267c with an empty HOME, 8 passed, 0 failed)
 - own checks: four-state reset simulation, scan shift through every chain,
@@ -140,7 +140,7 @@ Open, with the reasons in signoff/pending and runs/:
 - `make signoff` now builds A0 and then B0 (A0's sign-off steps beside B0's
   flow) but has not run whole; with the route at 39.5 GB the two routes
   still cannot run at once on 47 GB
-- release 1.0 is not declared; the hand-off views exist for r21's A0 and
+- release 1.0 is not declared; the hand-off views exist for r24's A0 and
   r19's B0 (integration notes, sections 2.6 and 5.1)
 
 ## Running
