@@ -108,8 +108,9 @@ Closed at this commit:
 - hand-off views of both steppings (`make views`, run r24 for A0 and r23
   for B0), pin tables with coordinates (`make pin-tables`, doc/pins_*.csv,
   from r24 and r19)
-- CI in about 17 minutes (run r16; 16 min on a clean clone of commit f1d2303, and 15 min on one of commit
-  996267c with an empty HOME, 8 passed, 0 failed)
+- CI in about 14 to 17 minutes (run r16; `make ci` on a clean clone of
+  commit 6d98f2b with an empty HOME: 8 passed, 0 failed, 13 min 42 s;
+  later commits change documents, runs/ and signoff/pending only)
 - own checks: four-state reset simulation, scan shift through every chain,
   utilization against the stepping's target, SLVT share and clock figures,
   floorplan and scan check, and the pin comparison between the steppings
