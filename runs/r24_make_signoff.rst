@@ -144,3 +144,15 @@ SRAMs (r21: 349.8 ps), 3.5 ps under the limit.
 - The whole command is 6 min over 4 hours.
 
 The layout picture is runs/mme_r24_route.png (a0_eco, after the ECO).
+
+4 Further DRC windows
+=====================
+
+``signoff run signoff/mme.toml --only drc --seed 1 -j 8 --out
+build/signoff/drc_a0_s1`` on r24's database (9 min 8 s of checking)
+ended ``PASS drc 3 of 3 items passed``: 0 violations, 67,656 stock
+markers. Counted from the clipped window layouts as in run r23, sign-off's
+draw and seed 1 cover 194 distinct windows of A0's 578; the count could
+not place three of the 232 window files on a window of their own, so the
+true number lies between 194 and 197. The other windows have not been
+checked on this database.

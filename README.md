@@ -132,9 +132,9 @@ Open, with the reasons in signoff/pending and runs/:
 - the ECO stage's routed mode (`ECO_ROUTE=1`) passes its DRT-1231 stop on
   retry but has not converged (run r15: 4,292 router violations in its third
   pass when it was stopped); not retried since
-- DRC windows: A0 r24 116 of 578 (sign-off's draw; r21: 195 to 198 with
-  seed 1), B0 r19 284 of 544 (run r23), all with 0 violations; the other
-  windows have not been checked
+- DRC windows: A0 r24 194 to 197 of 578 (sign-off's draw and seed 1),
+  B0 r19 284 of 544 (run r23), all with 0 violations; the other windows
+  have not been checked
 - stepping B0 was routed and signed off once (run r19, from r12's A0 with
   the older tree): FAIL on the clock-pin slew, and its insertion (362.5 ps)
   misses 333 ps; it has not been rebuilt from r24's A0 or the current tree
