@@ -130,8 +130,8 @@ SRAMs (r21: 349.8 ps), 3.5 ps under the limit.
 3 What is still short
 =====================
 
-- Hold at FF is +3.7 ps (r21: +10.0 ps), under the +8.0 ps margin that the
-  closure asks to keep. The worst path runs from
+- Hold at FF is +3.7 ps (r21: +10.0 ps), under the +8.0 ps margin of
+  run r12 that the flow is to keep. The worst path runs from
   ``lane[0].u_lane.pin_addr[1][1]`` through a hold buffer to the address
   pin of ``lane[0].u_lane.u_bank1.u_macro``, whose 50 ps library hold
   binds: the SRAM's own clock gate (``u_icg_clone101``) clocks it at
