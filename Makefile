@@ -8,7 +8,7 @@ BUILD   ?= build
 
 .PHONY: pin-tables all model-test cases cases-check unit reset-x bench-signoff early ci place-timing place-figures place-picture \
 	scan-shift scan-shift-broken final-checks final-checks-bad power-sources signoff-run signoff \
-	signoff-a0 signoff-steps b0-signoff-run b0-scan-shift \
+	signoff-a0 signoff-steps b0-steps b0-signoff-run b0-scan-shift \
 	b0-refit b0-checks b0-cts b0-grt b0-route b0-finish b0-eco b0 b0-power-sources b0-final-checks \
 	pin-compare pin-compare-bad views
 
@@ -204,6 +204,7 @@ views:
 
 SIGNOFF_STEPS    ?= signoff-run scan-shift reset-x final-checks
 B0_SIGNOFF_STEPS ?= b0-signoff-run b0-scan-shift b0-final-checks pin-compare
+B0_OWN_STEPS      = $(filter-out b0-signoff-run,$(B0_SIGNOFF_STEPS))
 RELEASE_LOGS      = $(BUILD)/release
 
 signoff-run:
@@ -227,6 +228,17 @@ signoff-steps:
 	echo "$$pass passed, $$fail failed"; \
 	test $$fail -eq 0
 
+# B0's steps: its sign-off run in the background, its own checks beside it
+b0-steps:
+	@mkdir -p $(RELEASE_LOGS)
+	@( $(MAKE) --no-print-directory signoff-steps STEPS=b0-signoff-run \
+	    > $(RELEASE_LOGS)/b0_signoff.log 2>&1; echo $$? > $(RELEASE_LOGS)/b0_signoff.rc ) & so=$$!; \
+	echo "B0 sign-off beside B0's own checks (log $(RELEASE_LOGS)/b0_signoff.log)"; \
+	$(MAKE) --no-print-directory signoff-steps STEPS="$(B0_OWN_STEPS)"; own=$$?; \
+	wait $$so; so=$$(cat $(RELEASE_LOGS)/b0_signoff.rc); cat $(RELEASE_LOGS)/b0_signoff.log; \
+	echo "B0 sign-off: $$( [ $$so -eq 0 ] && echo pass || echo fail ), B0 own checks: $$( [ $$own -eq 0 ] && echo pass || echo fail )"; \
+	test $$so -eq 0 && test $$own -eq 0
+
 signoff-a0:
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory eco
@@ -243,7 +255,7 @@ signoff:
 	wait $$a0; a0=$$(cat $(RELEASE_LOGS)/a0_steps.rc); \
 	cat $(RELEASE_LOGS)/a0_steps.log; tail -40 $(RELEASE_LOGS)/b0_flow.log; \
 	if [ $$b0 -eq 0 ]; then \
-	  $(MAKE) --no-print-directory signoff-steps STEPS="$(B0_SIGNOFF_STEPS)"; b0steps=$$?; \
+	  $(MAKE) --no-print-directory b0-steps; b0steps=$$?; \
 	else b0steps=1; echo "B0 flow failed: its steps are not run"; fi; \
 	echo "A0 steps: $$( [ $$a0 -eq 0 ] && echo pass || echo fail ), B0 flow: $$( [ $$b0 -eq 0 ] && echo pass || echo fail ), B0 steps: $$( [ $$b0steps -eq 0 ] && echo pass || echo fail )"; \
 	test $$a0 -eq 0 && test $$b0 -eq 0 && test $$b0steps -eq 0
