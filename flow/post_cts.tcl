@@ -14,26 +14,50 @@ global sram_clock_nets tree_roots
 # the padding the skew at SS stayed within 80 ps in the tree trials of run
 # r14, and the whole tree came 25 to 40 ps earlier. The delay buffers are
 # taken out, each one's loads joined to its input net.
+#
+# Buffers are taken out with remove_buffers, never by editing the database
+# directly: the resizer keeps its own list of drivers from the tree
+# builder's clock-net repair, and a buffer destroyed behind its back stays
+# in that list. B0's tree stage stopped on it with signal 11 in the design
+# repair below (run r27: 139,754 drivers in that list against 139,544 in
+# the database). remove_buffers updates the list.
 set block [ord::get_db_block]
-set padding_removed 0
-foreach inst [$block getInsts] {
-    if {![string match delaybuf_* [$inst getName]]} {
-        continue
+
+# Takes out the named buffers, each one's loads joined to its input net,
+# and stops if one stays
+proc remove_tree_buffers {names} {
+    if {![llength $names]} {
+        return
     }
-    set input_net  [[$inst findITerm A] getNet]
-    set output_net [[$inst findITerm Y] getNet]
-    foreach iterm [$output_net getITerms] {
-        if {[$iterm getInst] ne $inst} {
-            $iterm disconnect
-            $iterm connect $input_net
+    # The instances are looked up by their exact names, since names such as
+    # clkbuf_0_lane\[0\].u_lane.lane_clk are no patterns for get_cells; the
+    # command behind remove_buffers takes them as they are. An empty list
+    # would strip every buffer, the tree included.
+    set insts {}
+    foreach name $names {
+        set inst [sta::find_instance $name]
+        if {$inst eq "NULL" || $inst eq ""} {
+            utl::error FLW 9507 "no instance $name in the timing network"
+        }
+        lappend insts $inst
+    }
+    rsz::remove_buffers_cmd $insts
+    set block [ord::get_db_block]
+    foreach name $names {
+        if {[$block findInst $name] ne "NULL"} {
+            utl::error FLW 9506 "buffer $name was not removed"
         }
     }
-    [$inst findITerm A] disconnect
-    [$inst findITerm Y] disconnect
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output_net
-    incr padding_removed
 }
+
+set padding {}
+foreach inst [$block getInsts] {
+    if {[string match delaybuf_* [$inst getName]]} {
+        lappend padding [$inst getName]
+    }
+}
+remove_tree_buffers $padding
+set padding_removed [llength $padding]
 puts "post_cts: $padding_removed latency padding buffers removed"
 
 # ============================================================================
@@ -51,6 +75,8 @@ puts "post_cts: $padding_removed latency padding buffers removed"
 # MME_GATE_DIRECT=0 keeps the builder's tree.
 set db [ord::get_db]
 set gates_direct 0
+set root_buffers {}
+set sized_gates {}
 if {![info exists ::env(MME_GATE_DIRECT)] || $::env(MME_GATE_DIRECT) ne "0"} {
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -80,21 +106,15 @@ if {![info exists ::env(MME_GATE_DIRECT)] || $::env(MME_GATE_DIRECT) ne "0"} {
             continue
         }
         set root_net [[$root_buffer findITerm Y] getNet]
-        set leaves 0
-        foreach iterm [$root_net getITerms] {
-            if {[$iterm getInst] ne $root_buffer} {
-                $iterm disconnect
-                $iterm connect $gate_net
-                incr leaves
-            }
-        }
-        [$root_buffer findITerm A] disconnect
-        [$root_buffer findITerm Y] disconnect
-        odb::dbInst_destroy $root_buffer
-        odb::dbNet_destroy $root_net
+        set leaves [expr {[llength [$root_net getITerms]] - 1}]
+        lappend root_buffers [$root_buffer getName]
+        lappend sized_gates $inst $leaves
+    }
+    remove_tree_buffers $root_buffers
+    foreach {inst leaves} $sized_gates {
         set size [expr {$leaves <= 2 ? 2 : ($leaves <= 5 ? 3 : ($leaves <= 9 ? 4 : 5))}]
         # An SRAM's clock pin (25 fF) needs at least ICGx4
-        foreach iterm [$gate_net getITerms] {
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
             if {[[[$iterm getInst] getMaster] isBlock] && $size < 4} {
                 set size 4
             }
