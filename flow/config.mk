@@ -139,6 +139,15 @@ export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL   = $(MME_ROOT)/flow/grt_layers.tcl
 export PRE_FINAL_REPORT_TCL  = $(MME_ROOT)/flow/layer_rc.tcl
 
+# The flow's own drop analysis in the final report is not the one that the
+# drop limit is judged on: sign-off's, from the bump feed points of
+# signoff/mme.power.toml, gave 1.29% on VDD for r24, the flow's own 6.88%
+# at the slow corner. Without it the report took 7.2 min instead of 9.8 on
+# r24's database (run r27), and make signoff runs that report four times,
+# so it is left out.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+
 # The platform's technology LEF has no antenna rules and its cells no
 # antenna areas, so there is nothing to repair. The checker still walks
 # every net, which held global routing for over 45 minutes (run r08).
