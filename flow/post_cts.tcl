@@ -130,6 +130,37 @@ if {![info exists ::env(MME_GATE_DIRECT)] || $::env(MME_GATE_DIRECT) ne "0"} {
 puts "post_cts: $gates_direct clock gates drive their leaves directly"
 
 # ============================================================================
+# A buffer at the core clock pin
+# ============================================================================
+
+# The clock pin sits on the north edge and its net ran to the roots of the
+# register tree and the macro tree near the centre of the die, about 150 um
+# of wire (17.5 fF) behind the port's driver: on B0's routed layout of run
+# r27 the port took 44 to 51 ps at SS and the first tree buffer saw 118 ps
+# of slew, so every core_clk sink lost about 90 ps before the first buffer
+# output, and 44 registers under one clock gate ended 336.4 ps late against
+# 333. A BUFx24 beside the pin takes over that wire. On r27's refitted
+# placement the tree stage's estimate moved every core_clk register and
+# SRAM 17.8 ps earlier at SS (latest 370.7 -> 352.9 ps), with skew, SRAM
+# offsets, setup and hold unchanged and the fast corner 1.0 ps later.
+set pin_buffer_master BUFx24_ASAP7_75t_SL
+set clock_bterm [$block findBTerm core_clk]
+set pin_box [[lindex [$clock_bterm getBPins] 0] getBBox]
+set dbu [$block getDbUnitsPerMicron]
+set core_box [$block getCoreArea]
+set pin_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core_box xMin]), [$core_box xMax] - 2 * $dbu)}]
+set pin_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core_box yMin]), [$core_box yMax] - $dbu)}]
+insert_buffer -net core_clk -buffer_cell $pin_buffer_master \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+    -buffer_name clkbuf_pin_core_clk -net_name clknet_pin_core_clk
+set pin_loads [expr {[llength [[$clock_bterm getNet] getITerms]]}]
+if {$pin_loads != 1} {
+    utl::error FLW 9508 "core_clk drives $pin_loads cells after the pin buffer, not 1"
+}
+puts [format "post_cts: core_clk buffered beside its pin by a %s at (%.1f, %.1f)" \
+    $pin_buffer_master [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+
+# ============================================================================
 # Port registers at the mean arrival
 # ============================================================================
 
