@@ -118,33 +118,33 @@ row  failing case                             severity fix                      
      registers plus q, w and theta hold 4,416          run r01 by unit.                             SpecificationTest.test_context_flop_share
      of the 19,194 flops of run r01 (23%),                                                          (context size from the RTL against run r01 and
      not most of them as section 3 said.                                                            section 3)
-22   Section 8 said that every clock limit of high     Section 8 states that A0's core_clk          run b0 (to come), scripts/final_checks.tcl
+22   Section 8 said that every clock limit of high     Section 8 states that A0's core_clk          runs r19, r27 (B0), scripts/final_checks.tcl
      7.3 holds in B0, while 8.5 expected A0's          insertion at SS misses 333 ps, that the tree (core_clk_slow_insertion) on the b0_eco
      SS insertion of 397.2 ps, 64 ps over the          is being changed in A0 and B0 is rebuilt     database. The pending row clock_insertion
      333 ps limit, so a B0 run built as                with A0's hooks, so B0 inherits A0's tree    holds A0's miss.
      planned could not pass.                           result, and that a miss stays listed in
                                                        signoff/pending with its figure.
-23   8.5 expected B0's skew within a few ps   medium   The claim is removed. 8.5 states that the    run b0 (to come), scripts/final_checks.tcl
+23   8.5 expected B0's skew within a few ps   medium   The claim is removed. 8.5 states that the    runs r19, r27 (B0), scripts/final_checks.tcl
      of A0's because the latest branch keeps           tree is built again from B0's sinks and that skew and insertion at SS and FF on the b0_eco
      its cells, but step 2 of 8.6 removes the          its skew and insertion are known only from   database
      whole tree. A0's SS skew of 106.2 ps              the b0 run. No B0 figure is claimed.
      lies 4.8 ps under the 111 ps limit, so a
      few ps decide it.
-24   B0's utilization target (54% within one  low      signoff/mme_b0.toml bounds sign-off's figure run b0 (to come), signoff's goals
+24   B0's utilization target (54% within one  low      signoff/mme_b0.toml bounds sign-off's figure runs r19, r27 (B0), signoff's goals
      point) stood in no sign-off goal, only            utilisation_pct to 53% to 55% (8.1, 8.7).    (utilisation_pct) and scripts/final_checks.tcl
      in the flow setting and the own check.            The aspect of 1.90 follows from the cut and  utilization on the b0_eco database
      That the locked 51% fails B0 is not               has no locked entry.
      shown, since the locked limits bound
      only the die area.
 25   8.3 clumped each row between its fixed   medium   Each row is split into segments at its taps. the row model with segments, run again on the
-     taps, but clumping cannot move a cell             Cells are assigned in order, a full segment  placement after step 2 of 8.6 (to come), then
+     taps, but clumping cannot move a cell             Cells are assigned in order, a full segment  placement after step 2 of 8.6 (run r18), then
      through a tap, and a cell beside a tap            gives its westmost cells to the one before,  check_placement and signoff's placement check
-     has one optimum on each side. In run              the cell next to each tap is tried on both   in run b0 (to come)
+     has one optimum on each side. In run              the cell next to each tap is tried on both   in runs r19, r27 (B0)
      r12's placement 63 of 611 rows have more          sides and the cheaper side kept, and each
      cell width east of their last kept tap            segment is clumped. Rows whose segment
      than the 0.810 um or 13.662 um left up            overflows are reported, and a row that does
      to the new row-end tap.                           not fit stops the step.
-26   except = ["shaft_*", "ctrl_*"] lifts the low      The [frozen] table has one exception list    run b0 (to come), signoff's equiv, rtl and
+26   except = ["shaft_*", "ctrl_*"] lifts the low      The [frozen] table has one exception list    runs r19, r27 (B0), signoff's equiv, rtl and
      187 east ports from the output ends of            for all kept items, so it cannot be limited  gatesim on the netlist written from the b0_eco
      the frozen logic item as well as from             to pins and pin_order. 8.7 states that equiv database
      pins. The claimed miss of a changed               proves B0's written netlist equal to A0's
@@ -152,24 +152,24 @@ row  failing case                             severity fix                      
      because equiv and gatesim read the                netlist is proved equal (run r12). No own
      netlist that sign-off writes from the             logic comparison is written.
      b0_eco database.
-27   Step 4 of 8.6 found the east pins as     low      Step 1 saves A0's east edge (333.990 um) and run b0 (to come), step 1 stops unless the list
+27   Step 4 of 8.6 found the east pins as     low      Step 1 saves A0's east edge (333.990 um) and runs r19, r27 (B0), step 1 stops unless the list
      those touching A0's east die edge after           the list of the 187 east ports before the    holds exactly the 187 ports of 8.2; signoff's
-     step 3 had set the B0 die. Read from the          die changes. Step 3 moves those pins with    frozen pins and the pin comparison script (to
-     database, that edge is at 317.250 um and          the die change, before the tracks and the    be written)
+     step 3 had set the B0 die. Read from the          die changes. Step 3 moves those pins with    frozen pins and the pin comparison script
+     database, that edge is at 317.250 um and          the die change, before the tracks and the    (scripts/pin_compare.tcl, 14 of 14 in r27)
      no pin touches it, so the query returned          grid are built.
      no port.
-28   Step 1 read A0's final database with     low      Step 1 uses the design held in A0's final    run b0 (to come), the counts checked by step 1
+28   Step 1 read A0's final database with     low      Step 1 uses the design held in A0's final    runs r19, r27 (B0), the counts checked by step 1
      A0's synthesized netlist, which has none          database. The synthesized netlist is named   and signoff's frozen logic against A0's final
      of the clones and repair buffers that             only in the sign-off configuration. The step database
      step 2 keeps, and no places for them.             stops unless it finds A0's 153,301 standard
                                                        cells and 212 clock gates.
-29   Step 2 kept the clones and hold buffers, low      A0's hold buffers and delay buffers are      run b0 (to come), the pre_cts log line
+29   Step 2 kept the clones and hold buffers, low      A0's hold buffers and delay buffers are      runs r19, r27 (B0), the pre_cts log line
      yet said that the hooks find the design           removed with the tree, and the clones stay.  reporting no gate cloned, and the hold buffer
      as at A0's first tree. A0's 14,574 hold           The cloning hook splits no gate of A0's      count and area in the b0 run record
      buffers (1,479.6 um2) were sized for              final database (at most 144 registers,
      A0's tree, and hold repair never removes          widest group 49.95 um in y, which B0 keeps),
      a buffer.                                         so it leaves them alone.
-30   8.3 said that no path lengthens, but     low      The claim is removed. 8.3 states that such   run b0 (to come), signoff's slack at SS and FF
+30   8.3 said that no path lengthens, but     low      The claim is removed. 8.3 states that such   runs r19, r27 (B0), signoff's slack at SS and FF
      rows are legalized alone. A cell pushed           nets grow by up to the pushed cell's         on the b0_eco database, with the worst setup
      from 311.0 to 309.5 um lengthens its net          movement, claims no figure, and leaves the   paths through moved cells in the b0 run record
      to a driver that stays at 312.0 um in             slowed paths to the repairs after the tree,

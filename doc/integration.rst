@@ -229,41 +229,45 @@ spacing; west, north and south pins keep their coordinates. The eastmost 6%
 of the A0 outline is kept free of macros and north or south pins for this
 reason.
 
-5.1 Figures of run r19
+5.1 Figures of run r27
 ----------------------
 
-Run r19 routed stepping B0 from run r18's refit of run r12's A0 database
-(tree settings of commit cc2c928), with its ECO stage (variant
-``b0_eco``), and ran ``signoff run signoff/mme_b0.toml`` on it. Run r23
-built B0's views from that database (``make views STEPPING=b0``) and read
-their timing models with ``python3 scripts/view_figures.py
-build/views/b0``. Power, IR drop and every figure of the models rest on
-the SRAMs' typical-only and abstract views and are estimates.
+Run r27 refitted B0 from run r24's signed-off A0 database (``make b0``:
+the refit, A0's tree, routing and ECO stage with B0's settings, variant
+``b0_eco``) and ran ``signoff run signoff/mme_b0.toml`` on it beside B0's
+own checks (``make b0-steps``). B0's views were built from that database
+(``make views STEPPING=b0``, exit status 0) and their timing models read
+with ``python3 scripts/view_figures.py build/views/b0``. Power, IR drop
+and every figure of the models rest on the SRAMs' typical-only and
+abstract views and are estimates.
 
 =============================== ==========================================
-figure                          B0, run r19
+figure                          B0, run r27
 =============================== ==========================================
 die                             317.250 x 168.750 um, 53,536 um2
 pins                            514; west, north and south pins at A0's
                                 coordinates, 187 east pins shifted by
                                 -16.740 um in A0's order and spacing (own
-                                pin comparison: pass)
-setup at SS, hold at FF         +5.2 ps, +8.0 ps (sign-off, extracted)
-core_clk insertion SS           253.8/307.7/362.5 ps (min/mean/max), skew
-                                108.7 ps (own check, routed)
-core_clk insertion FF           163.3/193.7/229.2 ps, skew 65.9 ps
-ctrl_clk insertion SS, FF       79.4 to 83.3 ps, 48.4 to 51.1 ps
-power at TT                     64.90 mW on the bench workload (estimate)
-static IR drop                  1.26% VDD, 1.57% VSS of the 3% per rail
+                                pin comparison: 14 of 14 pass)
+setup at SS, hold at FF         +20.6 ps, +5.6 ps (sign-off, extracted),
+                                TNS 0
+core_clk insertion SS           256.7/305.3/336.4 ps (min/mean/max), skew
+                                79.7 ps (own check, routed): the maximum
+                                misses 333 ps
+core_clk insertion FF           160.9/192.7/215.0 ps, skew 54.1 ps
+SRAM clock at SS                286.9 to 327.0 ps, 21.8 ps from the
+                                register mean
+ctrl_clk insertion SS, FF       77.3 to 81.2 ps, 47.2 to 49.5 ps
+power at TT                     71.00 mW on the bench workload (estimate)
+static IR drop                  1.35% VDD, 1.62% VSS of the 3% per rail
                                 budget (estimate)
-sign-off verdict                FAIL: 7 register clock pins at 71.1 ps slew
-                                at TT against 60 ps, and no recorded row in
-                                the first run (the recorded run: clocks only)
+utilization, SLVT share         53.9%, 7.1%
+sign-off verdict                SIGNOFF PASS mme_b0: 29 passed
 DRC windows checked             284 of 544, 0 violations (the sign-off draw
-                                and seeds 1 to 3, run r23)
+                                and seeds 1 to 3 on r27's layout)
 =============================== ==========================================
 
-B0's timing models (run r23), as in 2.6: insertion of a rising edge from
+B0's timing models (run r27), as in 2.6: insertion of a rising edge from
 the earliest to the latest sink without the port's driving cell, and
 clock-to-output at the smallest load of the tables (1.44 fF).
 
@@ -271,9 +275,9 @@ clock-to-output at the smallest load of the tables (1.44 fF).
 corner core_clk     ctrl_clk     core_clk to     ctrl_clk to
        insertion    insertion    output          output
 ====== ============ ============ =============== ===============
-SS     228-348 ps   66-73 ps     397-602 ps      198-286 ps
-TT     182-273 ps   52-57 ps     309-457 ps      146-204 ps
-FF     157-233 ps   44-49 ps     257-378 ps      116-172 ps
+SS     221-311 ps   65-71 ps     391-601 ps      199-293 ps
+TT     176-247 ps   51-56 ps     302-454 ps      147-202 ps
+FF     152-215 ps   43-48 ps     252-375 ps      117-154 ps
 ====== ============ ============ =============== ===============
 
 The port budgets of section 3 hold for B0 unchanged; the east pins keep
@@ -289,4 +293,4 @@ south to north, north from west to east, east from north to south, south
 from east to west); the header counts the supply straps. They are
 generated by ``make pin-tables`` (scripts/pin_table.tcl) from the final
 databases named in their first line: A0 from run r24's (identical rows to r21's), B0 from run
-r19's. The west, north and south rows of the two tables are identical.
+r27's (identical rows to r19's). The west, north and south rows of the two tables are identical.

@@ -667,7 +667,15 @@ leaves, the lane SRAMs came 20 to 55 ps after the mean at SS, from a 25 fF
 pin at the end of a stub of up to 40 um; with gates of their own they came
 within 16.4 ps, run r22, trial e. Routed, this tree gave 329.5 ps at the
 registers and 323.0 ps at the SRAMs at SS, skew 76.1 ps and an SRAM offset
-of 21.4 ps, run r24.) The solver-port
+of 21.4 ps, run r24.)
+
+The core_clk pin lies on the north edge, about 150 um of wire from the
+roots of the register tree and the macro tree near the die's centre. Left
+to the port's driver, that wire put about 90 ps before the first tree
+buffer's output at SS (B0's routed layout, run r27). A BUFx24 beside the
+pin drives it after the tree is built; at the tree stage's estimate on
+B0's placement this moved every core_clk sink 17.8 ps earlier at SS, with
+the same skew (run r27, trial t6). It has not been routed yet. The solver-port
 flops are balanced to the mean arrival, because their 720 ps budgets leave
 about 360 ps inside the block after uncertainty and 5% OCV. Clock wires are
 estimated on M5. The ctrl_clk tree is small and local to the east band.
@@ -745,11 +753,13 @@ modes at both corners with the same port budgets, a static IR drop of 3% per
 rail, at most 35% SLVT cells, signal routing on M1 to M7, the clock limits of
 7.3 and the scan chains.
 
-A0 does not meet one of these targets yet. Its core_clk insertion at SS
-misses the 333 ps limit of 7.3 (397.2 ps in run r12). The tree is being
-changed in A0, and B0 is rebuilt with A0's hooks and settings, so B0
-inherits A0's tree result. A miss stays listed in signoff/pending with its
-figure, and the stepping that shows it is not signed off.
+B0 is rebuilt with A0's hooks and settings, so B0 inherits A0's tree
+result. A0 meets the core_clk insertion limit of 7.3 since run r24 (329.5
+ps at SS; 397.2 ps in run r12). B0 rebuilt from r24's A0 (run r27) passes
+sign-off and misses that limit alone, by 3.4 ps (336.4 ps, 44 registers
+under one clock gate); the pin buffer of 7.3 is the change made for it. A
+miss stays listed in signoff/pending with its figure, and the stepping
+that shows it is not signed off.
 
 The A0 figures in this section are measured on the final database of run
 r12, the one that A0's sign-off reads (after its timing ECO stage), and on

@@ -47,6 +47,7 @@ r23   B0 views, DRC windows     sign-off drc     --           --         --     
 r24   make signoff, d4671e3     sign-off run     +18.6        0          +3.7    0        0     21,312
 r25   router memory, r21 GRT    first DRT pass   --           --         --      --       53.8k --
 r26   GRT room on M2 and M3     global route     +0.1         0          +20.0   0        --    --
+r27   B0 from r24's A0          sign-off run     +20.6        0          +5.6    0        0     21,339
 ===== ========================= ================ ============ ========== ======= ======== ===== ============
 
 Run r05 is the mutant check of the bench, with no flow run. Run r08's
@@ -84,7 +85,11 @@ global-route database with a coarser via pitch; its DRC column is the
 router's violation count after that first pass, 53,801) and r26_grt_layers.rst
 (0.5 on M2 and 0.3 on M3 at global route on r24's tree database; its row
 gives the flow's figures after global-route repair, and its record the
-first detailed pass to 60%).
+first detailed pass to 60%) and r27_b0_rebuild.rst (stepping B0 refitted
+from r24's signed-off A0 with the current flow, routed and signed off:
+SIGNOFF PASS mme_b0, with the core_clk insertion at SS 3.4 ps over its
+limit; the cause of a stop in B0's tree stage; a tree trial with a buffer
+at the core_clk pin; its row gives sign-off's extracted slacks).
 Run r15's slacks are the ECO stage's own after its repair, on r12's
 extracted parasitics, before the route.
 
@@ -101,5 +106,6 @@ mme_r08_global_route.png shows run r08 after global routing, and
 mme_r09_route.png, mme_r10_route.png and mme_r12_route.png show runs r09,
 r10 and r12 after detailed routing (r12 after its ECO stage), and
 mme_r19_b0_route.png shows stepping B0 of run r19 after its ECO stage,
-mme_r21_route.png shows run r21 after its ECO stage, and mme_r24_route.png
-shows run r24 after its ECO stage.
+mme_r21_route.png shows run r21 after its ECO stage, mme_r24_route.png
+shows run r24 after its ECO stage, and mme_r27_b0_route.png shows
+stepping B0 of run r27 after its ECO stage.

@@ -23,17 +23,17 @@ mme_b0,bench_machines_per_step,8
 mme_b0,bench_traffic_end_ns,57261
 mme_b0,bench_traffic_start_ns,50089
 mme_b0,bench_turnaround_cycles,148
-mme_b0,cell_area_um2,21141.9
+mme_b0,cell_area_um2,21339.3
 mme_b0,core_area_um2,51677.5
 mme_b0,die_area_um2,53535.9
 mme_b0,excepted_endpoints,340
 mme_b0,exceptions,14
-mme_b0,hold_slack_ns,0.00802
+mme_b0,hold_slack_ns,0.005555
 mme_b0,max_delays_ns,1.111
 mme_b0,period_ns,1.111
-mme_b0,power_mw,64.8989
-mme_b0,setup_slack_ns,0.005243
+mme_b0,power_mw,71.0044
+mme_b0,setup_slack_ns,0.020571
 mme_b0,step_cycles,432
 mme_b0,synth_cells,141242
-mme_b0,timed_endpoints,81988
-mme_b0,wire_length_um,958756
+mme_b0,timed_endpoints,82004
+mme_b0,wire_length_um,935075

@@ -12,25 +12,36 @@ as the level `mme`.
 
 ## Status
 
-This is stepping A0 with stepping B0 built once as an ECO of an older A0.
-**Release 1.0 is not declared.** A0 is signed off: run r24, `make signoff
-FLOW_CORES=15 SIGNOFF_FLAGS=--record` run whole on a clean checkout of
-commit d4671e3 beside the locked limits with an empty build folder (at
-that commit `make signoff` built A0 only; it is now `make signoff-a0`),
-ended "4 passed, 0 failed": "SIGNOFF PASS mme: 28 passed", the scan shift
-through all 26 chains, the four-state reset check and every own final
-check, the core_clk insertion limit included (329.5 ps at SS against 333
-ps). It took 4 h 06 min, with a detailed-route peak of 39.5 GB and no swap
-in use. Stepping B0 is not signed off and has not been rebuilt from this
-A0. The RTL is frozen at commit 50fcc77 (unchanged since), and the A0
-outline of 330 x 165 um (die 333.99 x 168.75 um, 56,361 um2) is fixed in
-flow/config.mk (specification, section 7.1).
+This is stepping A0 with stepping B0 built as an ECO of A0's signed-off
+database. **Release 1.0 is not declared**: `make signoff` of both
+steppings has not run as one command, and B0 misses one own clock limit.
 
-All A0 figures below come from run r24 (commit d4671e3). Commits after it
-change the flow in one place, the global route's room on M2 and M3
-(commit 6d98f2b, run r26, judged at global route and the router's first
-pass only), and `make signoff`, which now builds A0 and B0; neither has
-run whole.
+- A0 is signed off: run r24, `make signoff FLOW_CORES=15
+  SIGNOFF_FLAGS=--record` run whole on a clean checkout of commit d4671e3
+  beside the locked limits with an empty build folder (at that commit
+  `make signoff` built A0 only; it is now `make signoff-a0`), ended "4
+  passed, 0 failed": "SIGNOFF PASS mme: 28 passed", the scan shift through
+  all 26 chains, the four-state reset check and every own final check, the
+  core_clk insertion limit included (329.5 ps at SS against 333 ps). It
+  took 4 h 06 min, with a detailed-route peak of 39.5 GB and no swap in use.
+- B0, run r27: refitted from r24's A0 database with the flow of commit
+  321585f (final reports of b135eee), `make b0` then `make b0-steps
+  SIGNOFF_FLAGS=--record`: "SIGNOFF PASS mme_b0: 29 passed", B0's first.
+  The scan shift (26 of 26 chains), the pin comparison with A0 (14 of 14),
+  utilization, SLVT share, skew and SRAM offsets pass; **the core_clk
+  insertion at SS fails, 336.4 ps against 333 ps** (44 registers under one
+  clock gate). `make b0` took 1 h 49 min and `make b0-steps` 29 min.
+- The RTL is frozen at commit 50fcc77 (unchanged since), and the A0 outline
+  of 330 x 165 um (die 333.99 x 168.75 um, 56,361 um2) is fixed in
+  flow/config.mk (specification, section 7.1).
+
+All A0 figures below come from run r24 (commit d4671e3) and all B0 figures
+from run r27. Commits after them change the flow where no whole run has
+measured it: the global route's room on M2 and M3 (commit 6d98f2b; B0's
+route in r27 ran with it, A0's has not), tree buffers taken out through
+the resizer (commit 321585f; B0's tree stage in r27 ran with it, A0's has
+not) and a buffer beside the core_clk pin (commit 88334d5, run r27 trial
+t6, tree-stage estimate only: every core_clk sink 17.8 ps earlier at SS).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -61,19 +72,21 @@ run whole.
 | `make signoff` of A0, wall time | 4 h at 15 cores | 4 h 06 min (beside other runs) | r24 |
 | detailed route memory | fits 47 GB without swap | 39.5 GB peak, no swap used | r24 |
 
-Stepping B0, run r19 (from r18's refit of r12's A0, tree settings of
-commit cc2c928):
+Stepping B0, run r27 (refitted from r24's A0 database):
 
 | target | limit | measured |
 |---|---|---|
-| sign-off verdict | SIGNOFF PASS | FAIL: clocks (7 register clock pins, 71.1 ps at TT against 60 ps); the recorded run fails on clocks only |
-| die area | at most 0.95 of A0 (53,543 um2) and 56,361 um2 | 53,536 um2 |
-| setup at SS, hold at FF (sign-off) | 0 ps | +5.2 ps, +8.0 ps |
-| power at TT, static IR drop | computed, 3% per rail | 64.90 mW; 1.26% VDD, 1.57% VSS |
-| routing, DRC, LVS | 0, 0, pass | 0 router violations, 0 DRC on 284 of 544 windows (sign-off's 109 and three more draws, run r23), pass |
-| utilization, SLVT share (own check) | 54 +- 1%, at most 35% | 53.6%, 6.4% |
-| core_clk insertion, skew, SRAM offset at SS (own check) | 333, 111, 55.5 ps | **fail**: 362.5 ps (253.8/307.7 min/mean), 108.7 ps, 44.0 ps |
-| pin comparison with A0, scan shift (own checks) | pass | pass, 26 of 26 chains |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS mme_b0: 29 passed (recorded run) |
+| die area | at most 0.95 of A0 (53,543 um2) and 56,361 um2 | 53,536 um2 (317.25 x 168.75 um) |
+| setup at SS, hold at FF (sign-off) | 0 ps | +20.6 ps, TNS 0; +5.6 ps |
+| power at TT, static IR drop | computed, 3% per rail | 71.00 mW; 1.35% VDD, 1.62% VSS |
+| routing, DRC, LVS | 0, 0, pass | 0 router violations; 0 DRC on 284 of 544 windows (sign-off's 109 and seeds 1 to 3); pass |
+| clock-pin slew at TT (sign-off) | 60 ps | 33.2 ps |
+| utilization, SLVT share (own check) | 54 +- 1%, at most 35% | 53.9%, 7.1% |
+| core_clk insertion at SS (own check) | 333 ps | **fail**: 336.4 ps (256.7/305.3 min/mean); SRAMs up to 327.0 ps |
+| core_clk skew, SRAM offset at SS (own check) | 111 ps, 55.5 ps | 79.7 ps, 21.8 ps |
+| pin comparison with A0, scan shift (own checks) | pass | pass (14 of 14), 26 of 26 chains |
+| `make b0` and `make b0-steps`, wall time | part of 6.5 h for both steppings | 1 h 49 min + 29 min at 15 cores; route 1 h 06 min, peak 39.4 GB |
 
 ## Closed and open
 
@@ -105,20 +118,26 @@ Closed at this commit:
   of it (run r25); at one cut every 0.54 um the whole route peaked at
   39.5 GB without swap (run r24; r21: 48.8 GB with swap)
 - clock-pin slew at TT in A0 (r24: largest 36.9 ps)
-- hand-off views of both steppings (`make views`, run r24 for A0 and r23
+- hand-off views of both steppings (`make views`, run r24 for A0 and r27
   for B0), pin tables with coordinates (`make pin-tables`, doc/pins_*.csv,
-  from r24 and r19)
+  from r24 and r27)
 - CI in about 14 to 17 minutes (run r16; `make ci` on a clean clone of
   commit 6d98f2b with an empty HOME: 8 passed, 0 failed, 13 min 42 s;
-  later commits change documents, runs/ and signoff/pending only)
+  the figure for this commit is in the CI line below)
 - own checks: four-state reset simulation, scan shift through every chain,
   utilization against the stepping's target, SLVT share and clock figures,
   floorplan and scan check, and the pin comparison between the steppings
   (scripts/pin_compare.tcl)
 - stepping B0's plan (specification section 8), its refit from A0's
   database (eco/, run r18) and its route, finish, ECO and sign-off
-  configuration, run once end to end (run r19), with the pin comparison
-  and scan shift passing on B0
+  configuration (runs r19 and r27)
+- B0 signed off by sign-off: run r27, refitted from r24's signed-off A0,
+  "SIGNOFF PASS mme_b0: 29 passed", with the pin comparison, scan shift,
+  utilization, SLVT share, skew and SRAM offsets passing (the insertion
+  does not: see below)
+- the stop of B0's tree stage (signal 11 in the design repair, run r27):
+  post_cts.tcl took tree buffers out behind the resizer's back; it now
+  uses the resizer's buffer removal (commit 321585f)
 
 Open, with the reasons in signoff/pending and runs/:
 
@@ -132,17 +151,26 @@ Open, with the reasons in signoff/pending and runs/:
 - the ECO stage's routed mode (`ECO_ROUTE=1`) passes its DRT-1231 stop on
   retry but has not converged (run r15: 4,292 router violations in its third
   pass when it was stopped); not retried since
-- DRC windows: A0 r24 194 to 197 of 578 (sign-off's draw and seed 1),
-  B0 r19 284 of 544 (run r23), all with 0 violations; the other windows
-  have not been checked
-- stepping B0 was routed and signed off once (run r19, from r12's A0 with
-  the older tree): FAIL on the clock-pin slew, and its insertion (362.5 ps)
-  misses 333 ps; it has not been rebuilt from r24's A0 or the current tree
-- `make signoff` now builds A0 and then B0 (A0's sign-off steps beside B0's
-  flow) but has not run whole; with the route at 39.5 GB the two routes
-  still cannot run at once on 47 GB
+- B0's core_clk insertion at SS is 336.4 ps on r27's routed layout, 3.4
+  ps over 333 ps: 44 registers under one clock gate
+  (`u_lu.register_file[0].u_context.wide_gate[4]`), with about 90 ps
+  spent on the 150 um wire from the north-edge pin to the tree roots
+  before the first buffer's output. The buffer beside the pin (commit
+  88334d5) moved every sink 17.8 ps earlier at the tree stage's estimate
+  (trial t6); it has not been routed in either stepping
+- B0's hold at FF is +5.6 ps at sign-off (r27), like A0's +3.7 ps under
+  the +8.0 ps margin, on the same kind of path (register to lane SRAM
+  addr_in)
+- DRC windows: A0 r24 290 of 578 (sign-off's draw and seeds 1 to 3),
+  B0 r27 284 of 544 (sign-off's draw and seeds 1 to 3), all with 0
+  violations; the other windows have not been checked
+- `make signoff`, which builds A0 and then B0 (A0's sign-off steps beside
+  B0's flow, then B0's sign-off beside its own checks), has not run whole;
+  its B0 part ran in r27 as `make b0` and `make b0-steps`. Expected about
+  5 h 44 min at 15 cores from r24's and r27's stage times (an estimate);
+  the two routes cannot run at once on 47 GB
 - release 1.0 is not declared; the hand-off views exist for r24's A0 and
-  r19's B0 (integration notes, sections 2.6 and 5.1)
+  r27's B0 (integration notes, sections 2.6 and 5.1)
 
 ## Running
 
@@ -184,9 +212,11 @@ whole from a clean checkout in runs r21 and r24.
 
 `make signoff` is the release run of both steppings: A0 as above, then
 A0's sign-off steps beside B0's flow (`make b0`, which needs only A0's
-final database), then B0's steps (`signoff run signoff/mme_b0.toml`, the
-scan shift and final checks of B0, and the pin comparison). Logs of the
-parallel part go to build/release/. It has not yet run whole.
+final database), then B0's steps (`make b0-steps`: `signoff run
+signoff/mme_b0.toml` in the background, with the scan shift and final
+checks of B0 and the pin comparison beside it). Logs of the parallel
+parts go to build/release/. It has not yet run whole; its B0 part ran in
+run r27.
 
 The own checks that need a layout were each seen to fail on a bad input:
 `make scan-shift-broken` on a netlist with one link of chain 7 cut (it
