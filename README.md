@@ -122,8 +122,8 @@ Closed at this commit:
   for B0), pin tables with coordinates (`make pin-tables`, doc/pins_*.csv,
   from r24 and r27)
 - CI in about 14 to 17 minutes (run r16; `make ci` on a clean clone of
-  commit 6d98f2b with an empty HOME: 8 passed, 0 failed, 13 min 42 s;
-  the figure for this commit is in the CI line below)
+  commit c659828 with an empty HOME: 8 passed, 0 failed, 13 min 45 s;
+  later commits change documents, runs/ and signoff/pending only)
 - own checks: four-state reset simulation, scan shift through every chain,
   utilization against the stepping's target, SLVT share and clock figures,
   floorplan and scan check, and the pin comparison between the steppings
