@@ -231,10 +231,23 @@ setup SS, hold (tree stage)     +21.4 ps, +19.7 ps      +22.0 ps, +19.7 ps
 =============================== ======================= =======================
 
 Every core_clk sink came 17.8 ps earlier at SS and 1.0 ps later at FF;
-skew, offsets and slack stayed. The placement estimate runs 30 to 35 ps
-above the routed figures here (r27: 370.7 against 336.4 ps), so the
-same shift on r27's routed layout would give about 318.6 ps; that is an
-expectation, not a measurement. Commit 88334d5 adds the buffer in
+skew, offsets and slack stayed. The trial then went through B0's global
+route (6 threads, beside the CI run of this record's commit), and
+final_checks read both global-route databases (global-route estimate):
+
+=============================== ======================= =======================
+at global route (estimate)      r27                     t6 (pin buffer)
+=============================== ======================= =======================
+core_clk registers SS           307.6/355.6/386.8 ps    292.7/340.5/371.9 ps
+core_clk SRAMs SS               341.6/357.2/372.0 ps    326.7/340.6/355.9 ps
+skew SS, SRAM offset SS         79.2 ps, 16.3 ps        79.2 ps, 15.4 ps
+setup SS after repair           +1.0 ps                 +0.4 ps
+=============================== ======================= =======================
+
+At global route the gain is 15 ps at the registers and SRAMs. The
+global-route estimate ran 50 ps above the routed figure here (r27: 386.8
+against 336.4 ps), so the same shift on r27's routed layout would give
+about 321.5 ps; that is an expectation, not a measurement. Commit 88334d5 adds the buffer in
 flow/post_cts.tcl for both steppings; the B0 refit takes it out with the
 rest of the tree, and B0's tree stage puts it back. A second trial (t5,
 gates of 8 and 9 leaves at ICGx5 instead of ICGx4) moved that gate's

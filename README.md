@@ -41,7 +41,8 @@ measured it: the global route's room on M2 and M3 (commit 6d98f2b; B0's
 route in r27 ran with it, A0's has not), tree buffers taken out through
 the resizer (commit 321585f; B0's tree stage in r27 ran with it, A0's has
 not) and a buffer beside the core_clk pin (commit 88334d5, run r27 trial
-t6, tree-stage estimate only: every core_clk sink 17.8 ps earlier at SS).
+t6, estimates only: every core_clk sink 17.8 ps earlier at SS at the tree
+stage, 15 ps at global route).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -157,7 +158,8 @@ Open, with the reasons in signoff/pending and runs/:
   spent on the 150 um wire from the north-edge pin to the tree roots
   before the first buffer's output. The buffer beside the pin (commit
   88334d5) moved every sink 17.8 ps earlier at the tree stage's estimate
-  (trial t6); it has not been routed in either stepping
+  and 15 ps at global route's (trial t6); it has not been routed in
+  either stepping
 - B0's hold at FF is +5.6 ps at sign-off (r27), like A0's +3.7 ps under
   the +8.0 ps margin, on the same kind of path (register to lane SRAM
   addr_in)
