@@ -672,10 +672,13 @@ of 21.4 ps, run r24.)
 The core_clk pin lies on the north edge, about 150 um of wire from the
 roots of the register tree and the macro tree near the die's centre. Left
 to the port's driver, that wire put about 90 ps before the first tree
-buffer's output at SS (B0's routed layout, run r27). A BUFx24 beside the
-pin drives it after the tree is built; at the tree stage's estimate on
-B0's placement this moved every core_clk sink 17.8 ps earlier at SS, with
-the same skew (run r27, trial t6). It has not been routed yet. The solver-port
+buffer's output at SS (B0's routed layout, run r27). Where the pin still
+drives that wire after the tree is built, as in B0, a BUFx24 beside the
+pin takes it over; at the tree stage's estimate on B0's placement this
+moved every core_clk sink 17.8 ps earlier at SS, with the same skew (run
+r27, trial t6). In A0 the flow's clock-net repair has already split the
+wire with a buffer 50 um from the pin, and a pin buffer in front of it
+made the routed tree root 7.5 ps later (run r28), so A0 gets none. The solver-port
 flops are balanced to the mean arrival, because their 720 ps budgets leave
 about 360 ps inside the block after uncertainty and 5% OCV. Clock wires are
 estimated on M5. The ctrl_clk tree is small and local to the east band.
@@ -754,10 +757,13 @@ rail, at most 35% SLVT cells, signal routing on M1 to M7, the clock limits of
 7.3 and the scan chains.
 
 B0 is rebuilt with A0's hooks and settings, so B0 inherits A0's tree
-result. A0 meets the core_clk insertion limit of 7.3 since run r24 (329.5
-ps at SS; 397.2 ps in run r12). B0 rebuilt from r24's A0 (run r27) passes
+result. A0 met the core_clk insertion limit of 7.3 in run r24 (329.5 ps
+at SS; 397.2 ps in run r12) and missed it in run r28 (339.3 ps), whose
+tree had the pin buffer in front of the repair's buffer. B0 rebuilt from r24's A0 (run r27) passes
 sign-off and misses that limit alone, by 3.4 ps (336.4 ps, 44 registers
-under one clock gate); the pin buffer of 7.3 is the change made for it. A
+under one clock gate); the pin buffer of 7.3 is the change made for it.
+Routed in run r28 it brought B0's tree root 3.4 ps earlier, and B0 missed
+the limit by 7.4 ps (340.4 ps, under the same clock gate). A
 miss stays listed in signoff/pending with its figure, and the stepping
 that shows it is not signed off.
 

@@ -143,22 +143,39 @@ puts "post_cts: $gates_direct clock gates drive their leaves directly"
 # placement the tree stage's estimate moved every core_clk register and
 # SRAM 17.8 ps earlier at SS (latest 370.7 -> 352.9 ps), with skew, SRAM
 # offsets, setup and hold unchanged and the fast corner 1.0 ps later.
-set pin_buffer_master BUFx24_ASAP7_75t_SL
+#
+# The flow's clock-net repair ahead of this hook can split that wire with a
+# buffer of its own (wire*, BUFx12f, 50 um from the pin in every A0 run so
+# far). The pin buffer then adds a stage in front of it: on A0's routed
+# layout of run r28 the tree root came 7.5 ps later than in run r24 without
+# it, and 176 registers missed 333 ps. So the pin buffer goes in only where
+# the pin still drives the trunk itself, as in B0.
 set clock_bterm [$block findBTerm core_clk]
-set pin_box [[lindex [$clock_bterm getBPins] 0] getBBox]
 set dbu [$block getDbUnitsPerMicron]
-set core_box [$block getCoreArea]
-set pin_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core_box xMin]), [$core_box xMax] - 2 * $dbu)}]
-set pin_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core_box yMin]), [$core_box yMax] - $dbu)}]
-insert_buffer -net core_clk -buffer_cell $pin_buffer_master \
-    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-    -buffer_name clkbuf_pin_core_clk -net_name clknet_pin_core_clk
-set pin_loads [expr {[llength [[$clock_bterm getNet] getITerms]]}]
-if {$pin_loads != 1} {
-    utl::error FLW 9508 "core_clk drives $pin_loads cells after the pin buffer, not 1"
+set trunk_split 0
+foreach iterm [[$clock_bterm getNet] getITerms] {
+    if {[string match wire* [[$iterm getInst] getName]]} {
+        set trunk_split 1
+    }
 }
-puts [format "post_cts: core_clk buffered beside its pin by a %s at (%.1f, %.1f)" \
-    $pin_buffer_master [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+if {$trunk_split} {
+    puts "post_cts: core_clk trunk already buffered by the clock-net repair, no pin buffer"
+} else {
+    set pin_buffer_master BUFx24_ASAP7_75t_SL
+    set pin_box [[lindex [$clock_bterm getBPins] 0] getBBox]
+    set core_box [$block getCoreArea]
+    set pin_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core_box xMin]), [$core_box xMax] - 2 * $dbu)}]
+    set pin_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core_box yMin]), [$core_box yMax] - $dbu)}]
+    insert_buffer -net core_clk -buffer_cell $pin_buffer_master \
+        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+        -buffer_name clkbuf_pin_core_clk -net_name clknet_pin_core_clk
+    set pin_loads [expr {[llength [[$clock_bterm getNet] getITerms]]}]
+    if {$pin_loads != 1} {
+        utl::error FLW 9508 "core_clk drives $pin_loads cells after the pin buffer, not 1"
+    }
+    puts [format "post_cts: core_clk buffered beside its pin by a %s at (%.1f, %.1f)" \
+        $pin_buffer_master [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+}
 
 # ============================================================================
 # Port registers at the mean arrival

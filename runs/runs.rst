@@ -48,6 +48,8 @@ r24   make signoff, d4671e3     sign-off run     +18.6        0          +3.7   
 r25   router memory, r21 GRT    first DRT pass   --           --         --      --       53.8k --
 r26   GRT room on M2 and M3     global route     +0.1         0          +20.0   0        --    --
 r27   B0 from r24's A0          sign-off run     +20.6        0          +5.6    0        0     21,339
+r28   make signoff, 4b7dd05, A0 sign-off run     +17.6        0          +4.8    0        0     21,314
+r28b  make signoff, 4b7dd05, B0 sign-off run     +22.8        0          +4.0    0        0     21,333
 ===== ========================= ================ ============ ========== ======= ======== ===== ============
 
 Run r05 is the mutant check of the bench, with no flow run. Run r08's
@@ -89,7 +91,11 @@ first detailed pass to 60%) and r27_b0_rebuild.rst (stepping B0 refitted
 from r24's signed-off A0 with the current flow, routed and signed off:
 SIGNOFF PASS mme_b0, with the core_clk insertion at SS 3.4 ps over its
 limit; the cause of a stop in B0's tree stage; a tree trial with a buffer
-at the core_clk pin; its row gives sign-off's extracted slacks).
+at the core_clk pin; its row gives sign-off's extracted slacks) and
+r28_make_signoff.rst (``make signoff`` of commit 4b7dd05 from a clean
+checkout, both steppings: the release run; A0's core_clk insertion misses
+its limit with the pin buffer; two tree trials on its A0 placement; its
+rows give sign-off's extracted slacks).
 Run r15's slacks are the ECO stage's own after its repair, on r12's
 extracted parasitics, before the route.
 
@@ -107,5 +113,6 @@ mme_r09_route.png, mme_r10_route.png and mme_r12_route.png show runs r09,
 r10 and r12 after detailed routing (r12 after its ECO stage), and
 mme_r19_b0_route.png shows stepping B0 of run r19 after its ECO stage,
 mme_r21_route.png shows run r21 after its ECO stage, mme_r24_route.png
-shows run r24 after its ECO stage, and mme_r27_b0_route.png shows
-stepping B0 of run r27 after its ECO stage.
+shows run r24 after its ECO stage, mme_r27_b0_route.png shows
+stepping B0 of run r27 after its ECO stage, and mme_r28_route.png shows
+A0 of run r28 after its ECO stage.

@@ -12,37 +12,40 @@ as the level `mme`.
 
 ## Status
 
-This is stepping A0 with stepping B0 built as an ECO of A0's signed-off
-database. **Release 1.0 is not declared**: `make signoff` of both
-steppings has not run as one command, and B0 misses one own clock limit.
+This is stepping A0 with stepping B0 built as an ECO of A0's final
+database. **Release 1.0 is not declared**: the release run r28, `make
+signoff FLOW_CORES=15 SIGNOFF_FLAGS=--record` of commit 4b7dd05 run
+whole on a clean checkout beside the locked limits, signed both
+steppings off by sign-off and failed one own check in each: the core_clk
+insertion at SS.
 
-- A0 is signed off: run r24, `make signoff FLOW_CORES=15
-  SIGNOFF_FLAGS=--record` run whole on a clean checkout of commit d4671e3
-  beside the locked limits with an empty build folder (at that commit
-  `make signoff` built A0 only; it is now `make signoff-a0`), ended "4
-  passed, 0 failed": "SIGNOFF PASS mme: 28 passed", the scan shift through
-  all 26 chains, the four-state reset check and every own final check, the
-  core_clk insertion limit included (329.5 ps at SS against 333 ps). It
-  took 4 h 06 min, with a detailed-route peak of 39.5 GB and no swap in use.
-- B0, run r27: refitted from r24's A0 database with the flow of commit
-  321585f (final reports of b135eee), `make b0` then `make b0-steps
-  SIGNOFF_FLAGS=--record`: "SIGNOFF PASS mme_b0: 29 passed", B0's first.
-  The scan shift (26 of 26 chains), the pin comparison with A0 (14 of 14),
-  utilization, SLVT share, skew and SRAM offsets pass; **the core_clk
-  insertion at SS fails, 336.4 ps against 333 ps** (44 registers under one
-  clock gate). `make b0` took 1 h 49 min and `make b0-steps` 29 min.
+- A0 in run r28: "SIGNOFF PASS mme: 28 passed", the scan shift through
+  all 26 chains and the four-state reset check pass, and **the own check
+  of core_clk insertion at SS fails, 339.3 ps against 333 ps**. The
+  buffer at the core_clk pin (commit 88334d5) stood in front of a buffer
+  that the flow's clock-net repair had already put on the trunk, so it
+  added a stage: the tree root came 7.5 ps later than in run r24.
+  The commit that adds run r28's record places the pin buffer only where
+  the trunk is not already buffered, which gives A0 r24's trunk (trial t8
+  of run r28, tree stage only).
+- B0 in run r28, refitted from r28's A0: "SIGNOFF PASS mme_b0: 29 passed", the scan
+  shift (26 of 26 chains), the pin comparison with A0 (14 of 14),
+  utilization (53.9%), SLVT share, skew and SRAM offsets pass, and **the
+  core_clk insertion at SS fails, 340.4 ps against 333 ps** (r27: 336.4
+  ps). Routed, the pin buffer brought B0's tree root only 3.4 ps earlier
+  than r27's.
+- A0's best database is still run r24's (commit d4671e3): `make signoff`
+  of that commit, which then built A0 only, ended with "SIGNOFF PASS mme:
+  28 passed" and every own script passing, the insertion included
+  (329.5 ps). B0 run r27 (refitted from r24's A0) passed sign-off and
+  missed the insertion, 336.4 ps.
 - The RTL is frozen at commit 50fcc77 (unchanged since), and the A0 outline
   of 330 x 165 um (die 333.99 x 168.75 um, 56,361 um2) is fixed in
   flow/config.mk (specification, section 7.1).
 
-All A0 figures below come from run r24 (commit d4671e3) and all B0 figures
-from run r27. Commits after them change the flow where no whole run has
-measured it: the global route's room on M2 and M3 (commit 6d98f2b; B0's
-route in r27 ran with it, A0's has not), tree buffers taken out through
-the resizer (commit 321585f; B0's tree stage in r27 ran with it, A0's has
-not) and a buffer beside the core_clk pin (commit 88334d5, run r27 trial
-t6, estimates only: every core_clk sink 17.8 ps earlier at SS at the tree
-stage, 15 ps at global route).
+The A0 table below gives run r24 (commit d4671e3), A0's signed-off
+database, and the B0 table gives run r28. Run r28's A0 figures are in
+their own table after them.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -73,21 +76,36 @@ stage, 15 ps at global route).
 | `make signoff` of A0, wall time | 4 h at 15 cores | 4 h 06 min (beside other runs) | r24 |
 | detailed route memory | fits 47 GB without swap | 39.5 GB peak, no swap used | r24 |
 
-Stepping B0, run r27 (refitted from r24's A0 database):
+Stepping B0, run r28 (refitted from r28's A0 database), against r27:
 
-| target | limit | measured |
-|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS mme_b0: 29 passed (recorded run) |
-| die area | at most 0.95 of A0 (53,543 um2) and 56,361 um2 | 53,536 um2 (317.25 x 168.75 um) |
-| setup at SS, hold at FF (sign-off) | 0 ps | +20.6 ps, TNS 0; +5.6 ps |
-| power at TT, static IR drop | computed, 3% per rail | 71.00 mW; 1.35% VDD, 1.62% VSS |
-| routing, DRC, LVS | 0, 0, pass | 0 router violations; 0 DRC on 284 of 544 windows (sign-off's 109 and seeds 1 to 3); pass |
-| clock-pin slew at TT (sign-off) | 60 ps | 33.2 ps |
-| utilization, SLVT share (own check) | 54 +- 1%, at most 35% | 53.9%, 7.1% |
-| core_clk insertion at SS (own check) | 333 ps | **fail**: 336.4 ps (256.7/305.3 min/mean); SRAMs up to 327.0 ps |
-| core_clk skew, SRAM offset at SS (own check) | 111 ps, 55.5 ps | 79.7 ps, 21.8 ps |
-| pin comparison with A0, scan shift (own checks) | pass | pass (14 of 14), 26 of 26 chains |
-| `make b0` and `make b0-steps`, wall time | part of 6.5 h for both steppings | 1 h 49 min + 29 min at 15 cores; route 1 h 06 min, peak 39.4 GB |
+| target | limit | r28 | r27 |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS mme_b0: 29 passed (recorded run) | the same, 29 passed |
+| die area | at most 0.95 of A0 (53,543 um2) and 56,361 um2 | 53,536 um2 (317.25 x 168.75 um) | 53,536 um2 |
+| setup at SS, hold at FF (sign-off) | 0 ps | +22.8 ps, TNS 0; +4.0 ps | +20.6 ps; +5.6 ps |
+| power at TT, static IR drop | computed, 3% per rail | 71.00 mW; 1.36% VDD, 1.62% VSS | 71.00 mW; 1.35%, 1.62% |
+| routing, DRC, LVS | 0, 0, pass | 0; 0 on sign-off's 109 of 544 windows; pass | 0; 0 on 284 of 544 windows; pass |
+| clock-pin slew at TT (sign-off) | 60 ps | 31.9 ps | 33.2 ps |
+| utilization, SLVT share (own check) | 54 +- 1%, at most 35% | 53.9%, 7.0% | 53.9%, 7.1% |
+| core_clk insertion at SS (own check) | 333 ps | **fail**: 340.4 ps (258.2/307.0 min/mean); SRAMs up to 325.2 ps | **fail**: 336.4 ps |
+| core_clk skew, SRAM offset at SS (own check) | 111 ps, 55.5 ps | 82.2 ps, 19.0 ps | 79.7 ps, 21.8 ps |
+| pin comparison with A0, scan shift (own checks) | pass | pass (14 of 14), 26 of 26 chains | the same |
+| `make b0` and B0's steps, wall time | part of 6.5 h for both steppings | 2 h 05 min (beside A0's steps) + 26.8 min | 1 h 49 min + 29 min |
+| `make signoff` of both steppings, wall time | 6.5 h at 15 cores | 5 h 54.5 min | |
+
+Stepping A0 in the release run r28 (commit 4b7dd05), against r24:
+
+| target | limit | r28 | r24 |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS mme: 28 passed (recorded run) | the same |
+| setup at SS, hold at FF (sign-off) | 0 ps | +17.6 ps, TNS 0; +4.8 ps | +18.6 ps; +3.7 ps |
+| power at TT, static IR drop | computed, 3% per rail | 70.91 mW; 1.29% VDD, 1.62% VSS | 70.89 mW; the same |
+| routing, DRC, LVS | 0, 0, pass | 0; 0 on sign-off's 116 of 578 windows; pass | the same |
+| utilization, SLVT share (own check) | 51 +- 1%, at most 35% | 51.2%, 7.0% | the same |
+| core_clk insertion at SS (own check) | 333 ps | **fail**: 339.3 ps (262.4/310.1 min/mean); SRAMs up to 331.0 ps | 329.5 ps |
+| core_clk skew, SRAM offset at SS (own check) | 111 ps, 55.5 ps | 76.9 ps, 20.9 ps | 76.1 ps, 21.4 ps |
+| scan shift, reset check (own checks) | pass | 26 of 26 chains, pass | the same |
+| A0 to the end of its ECO stage, wall time | | 3 h 22.6 min; route 1 h 12.3 min, peak 39.3 GB | 3 h 26 min; 1 h 24.9 min |
 
 ## Closed and open
 
@@ -123,8 +141,9 @@ Closed at this commit:
   for B0), pin tables with coordinates (`make pin-tables`, doc/pins_*.csv,
   from r24 and r27)
 - CI in about 14 to 17 minutes (run r16; `make ci` on a clean clone of
-  commit c659828 with an empty HOME: 8 passed, 0 failed, 13 min 45 s;
-  later commits change documents, runs/ and signoff/pending only)
+  commit 4b7dd05 with an empty HOME: 8 passed, 0 failed, 13 min 49 s;
+  later commits change documents, runs/, signoff/ and the tree stage's
+  flow/post_cts.tcl, which CI does not run)
 - own checks: four-state reset simulation, scan shift through every chain,
   utilization against the stepping's target, SLVT share and clock figures,
   floorplan and scan check, and the pin comparison between the steppings
@@ -136,43 +155,41 @@ Closed at this commit:
   "SIGNOFF PASS mme_b0: 29 passed", with the pin comparison, scan shift,
   utilization, SLVT share, skew and SRAM offsets passing (the insertion
   does not: see below)
+- `make signoff` of both steppings run whole as one command from a clean
+  checkout (run r28, commit 4b7dd05, 5 h 54.5 min), with sign-off passing
+  both steppings; two own checks fail (see below)
 - the stop of B0's tree stage (signal 11 in the design repair, run r27):
   post_cts.tcl took tree buffers out behind the resizer's back; it now
   uses the resizer's buffer removal (commit 321585f)
 
 Open, with the reasons in signoff/pending and runs/:
 
-- hold at FF is +3.7 ps at sign-off (r24), under the +8.0 ps margin to
-  be kept (r21: +10.0 ps): a register to lane SRAM address path, with the
-  SRAM clocked 35 ps after the register by its own gate; not mended
-- `make signoff` of A0 took 4 h 06 min (r24), 6 min over the 4 hours
-  asked, with other runs beside it; the global-route change of commit
-  6d98f2b (run r26: a fifth fewer router violations in the first pass)
-  is meant to shorten the route but has not run whole
+- A0's core_clk insertion at SS is 339.3 ps on r28's routed layout, 6.3
+  ps over 333 ps (176 registers; the latest 60 under lane 0's gate clone
+  6). The pin buffer of commit 88334d5 stood in front of the buffer that the
+  clock-net repair had put on the trunk (`wire17106`), and the tree root
+  came 7.5 ps later than in r24. The pin buffer is now left out where
+  the trunk is already buffered, which gives r24's trunk
+  (329.5 ps routed in r24); with it A0 has been run to the tree stage
+  only (trial t8), where the three trunks tried lie within 0.8 ps
+- B0's core_clk insertion at SS is 340.4 ps on r28's routed layout, 7.4
+  ps over 333 ps (65 registers, the latest under
+  `u_lu.register_file[0].u_context.wide_gate[4]`, as in r27's 336.4 ps).
+  The pin buffer gave 3.4 ps at the tree root against 15 to 17.8 ps
+  estimated; the latest gated branches need a change of their own
+- hold at FF stays under the +8.0 ps margin to be kept: A0 +4.8 ps in
+  r28 (an input, `shaft_torque[8]`) and +3.7 ps in r24 (register to lane
+  SRAM address), B0 +4.0 ps (register to lane SRAM addr_in) in r28 (+5.6 ps in r27); not mended
 - the ECO stage's routed mode (`ECO_ROUTE=1`) passes its DRT-1231 stop on
   retry but has not converged (run r15: 4,292 router violations in its third
   pass when it was stopped); not retried since
-- B0's core_clk insertion at SS is 336.4 ps on r27's routed layout, 3.4
-  ps over 333 ps: 44 registers under one clock gate
-  (`u_lu.register_file[0].u_context.wide_gate[4]`), with about 90 ps
-  spent on the 150 um wire from the north-edge pin to the tree roots
-  before the first buffer's output. The buffer beside the pin (commit
-  88334d5) moved every sink 17.8 ps earlier at the tree stage's estimate
-  and 15 ps at global route's (trial t6); it has not been routed in
-  either stepping
-- B0's hold at FF is +5.6 ps at sign-off (r27), like A0's +3.7 ps under
-  the +8.0 ps margin, on the same kind of path (register to lane SRAM
-  addr_in)
 - DRC windows: A0 r24 290 of 578 (sign-off's draw and seeds 1 to 3),
   B0 r27 284 of 544 (sign-off's draw and seeds 1 to 3), all with 0
-  violations; the other windows have not been checked
-- `make signoff`, which builds A0 and then B0 (A0's sign-off steps beside
-  B0's flow, then B0's sign-off beside its own checks), has not run whole;
-  its B0 part ran in r27 as `make b0` and `make b0-steps`. Expected about
-  5 h 44 min at 15 cores from r24's and r27's stage times (an estimate);
-  the two routes cannot run at once on 47 GB
+  violations; r28's layouts only on sign-off's draw; the other windows
+  have not been checked
 - release 1.0 is not declared; the hand-off views exist for r24's A0 and
-  r27's B0 (integration notes, sections 2.6 and 5.1)
+  r27's B0 (integration notes, sections 2.6 and 5.1), and `make views`
+  also ran on r28's A0 (not used for the notes)
 
 ## Running
 
@@ -217,8 +234,8 @@ A0's sign-off steps beside B0's flow (`make b0`, which needs only A0's
 final database), then B0's steps (`make b0-steps`: `signoff run
 signoff/mme_b0.toml` in the background, with the scan shift and final
 checks of B0 and the pin comparison beside it). Logs of the parallel
-parts go to build/release/. It has not yet run whole; its B0 part ran in
-run r27.
+parts go to build/release/. It ran whole in run r28 (5 h 54.5 min at 15
+cores).
 
 The own checks that need a layout were each seen to fail on a bad input:
 `make scan-shift-broken` on a netlist with one link of chain 7 cut (it
