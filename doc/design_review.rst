@@ -120,8 +120,8 @@ row  failing case                             severity fix                      
      not most of them as section 3 said.                                                            section 3)
 22   Section 8 said that every clock limit of high     Section 8 states that A0's core_clk          runs r19, r27 (B0), scripts/final_checks.tcl
      7.3 holds in B0, while 8.5 expected A0's          insertion at SS misses 333 ps, that the tree (core_clk_slow_insertion) on the b0_eco
-     SS insertion of 397.2 ps, 64 ps over the          is being changed in A0 and B0 is rebuilt     database. The pending row clock_insertion
-     333 ps limit, so a B0 run built as                with A0's hooks, so B0 inherits A0's tree    holds A0's miss.
+     SS insertion of 397.2 ps, 64 ps over the          is being changed in A0 and B0 is rebuilt     database. Release run r30 meets the limit
+     333 ps limit, so a B0 run built as                with A0's hooks, so B0 inherits A0's tree    in both steppings (315.6, 308.8 ps).
      planned could not pass.                           result, and that a miss stays listed in
                                                        signoff/pending with its figure.
 23   8.5 expected B0's skew within a few ps   medium   The claim is removed. 8.5 states that the    runs r19, r27 (B0), scripts/final_checks.tcl

@@ -784,9 +784,11 @@ Routed in run r28 it brought B0's tree root 3.4 ps earlier, and B0 missed
 the limit by 7.4 ps (340.4 ps, under the same clock gate). With the
 BUFx16f tree levels and the trunk on M6 and M7 of 7.3, B0 refitted from
 r28's A0 met it with 24.1 ps to spare (308.9 ps, run r29), and A0 from
-r28's placement with 17.4 ps to spare (315.6 ps, run r29). A
-miss stays listed in signoff/pending with its figure, and the stepping
-that shows it is not signed off.
+r28's placement with 17.4 ps to spare (315.6 ps, run r29). The release
+run r30 (commit 2d977d7, both steppings from a clean checkout) met it in
+A0 at 315.6 ps and in B0 at 308.8 ps. A miss would stay listed in
+signoff/pending with its figure, and the stepping that shows it would not
+be signed off.
 
 The A0 figures in this section are measured on the final database of run
 r12, the one that A0's sign-off reads (after its timing ECO stage), and on

@@ -53,6 +53,8 @@ r28b  make signoff, 4b7dd05, B0 sign-off run     +22.8        0          +4.0   
 r29   tree trials on r28's B0   clock tree       --           --         --      --       --    --
 r29a  r29 tree, A0 from r28     sign-off run     +16.8        0          +1.3    0        0     21,472
 r29b  r29 tree, B0 of r28's A0  sign-off run     +21.7        0          +5.1    0        0     21,493
+r30   make signoff, 2d977d7, A0 sign-off run     +16.8        0          +1.3    0        0     21,472
+r30b  make signoff, 2d977d7, B0 sign-off run     +11.3        0          +9.2    0        0     21,497
 ===== ========================= ================ ============ ========== ======= ======== ===== ============
 
 Run r05 is the mutant check of the bench, with no flow run. Run r08's
@@ -103,7 +105,12 @@ core_clk insertion goes on r28's routed layouts; six tree-stage trials on
 r28's B0 placement; BUFx16f tree levels and the trunk on M6 and M7
 routed in both steppings from r28's databases; row r29 has no figures,
 since its trials stopped at the tree stage, and rows r29a and r29b give
-sign-off's extracted slacks of A0 and B0).
+sign-off's extracted slacks of A0 and B0) and r30_make_signoff.rst
+(``make signoff`` of commit 2d977d7 from a clean checkout, both
+steppings: the release run of release 1.0, SIGNOFF PASS for mme and
+mme_b0 with every own script passing; A0's databases are identical to
+r29's A0; the views, pin tables and DRC windows of its layouts; rows r30
+and r30b give sign-off's extracted slacks).
 Run r15's slacks are the ECO stage's own after its repair, on r12's
 extracted parasitics, before the route.
 
@@ -123,5 +130,8 @@ mme_r19_b0_route.png shows stepping B0 of run r19 after its ECO stage,
 mme_r21_route.png shows run r21 after its ECO stage, mme_r24_route.png
 shows run r24 after its ECO stage, mme_r27_b0_route.png shows
 stepping B0 of run r27 after its ECO stage, mme_r28_route.png shows
-A0 of run r28 after its ECO stage, and mme_r29_b0_route.png shows
-stepping B0 of run r29 after its ECO stage.
+A0 of run r28 after its ECO stage, mme_r29_b0_route.png shows
+stepping B0 of run r29 after its ECO stage, mme_r29_route.png shows A0
+of run r29 after its ECO stage, which is also A0 of run r30 (the same
+database), and mme_r30_b0_route.png shows stepping B0 of run r30 after
+its ECO stage.
