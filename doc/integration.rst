@@ -146,36 +146,38 @@ SRAM pin loads in the delays at SS and FF. No port path passes an SRAM, so
 the timing models rest on the SRAM view only through the typical capacitance
 of the SRAM clock pins, which enters the insertion delay at SS and FF.
 
-2.6 Figures of run r24
+2.6 Figures of run r30
 ----------------------
 
 The figures below were read by ``python3 scripts/view_figures.py
-build/views/a0`` from the views of run r24's A0 database (variant
-``a0_eco``, commit d4671e3; ``make views STEPPING=a0 VIEW_CORES=4``);
-B0's are in 5.1. The insertion delay is that of a rising clock edge, from
-the earliest to the latest sink, and the clock-to-output delay is taken at
-the smallest load of the tables (1.44 fF). The SS and FF figures are
-estimates, for the reason given in 2.5.
+build/views/a0`` from the views of the release run r30's A0 database
+(variant ``a0_eco``, commit 2d977d7; ``make views STEPPING=a0``, exit
+status 0); B0's are in 5.1. The insertion delay is that of a rising clock
+edge, from the earliest to the latest sink, and the clock-to-output delay
+is taken at the smallest load of the tables (1.44 fF). The SS and FF
+figures are estimates, for the reason given in 2.5.
 
 ====== ============ ============ =============== ===============
 corner core_clk     ctrl_clk     core_clk to     ctrl_clk to
        insertion    insertion    output          output
 ====== ============ ============ =============== ===============
-SS     226-313 ps   55-63 ps     398-616 ps      191-261 ps
-TT     178-247 ps   43-50 ps     306-459 ps      140-181 ps
-FF     153-215 ps   36-43 ps     253-379 ps      110-148 ps
+SS     194-303 ps   51-63 ps     360-565 ps      189-260 ps
+TT     156-248 ps   40-52 ps     279-430 ps      138-182 ps
+FF     138-223 ps   35-46 ps     236-364 ps      110-151 ps
 ====== ============ ============ =============== ===============
 
-Sign-off's own figures for the same database (run r24): setup +18.6 ps
-at SS and hold +3.7 ps at FF in func mode, core_clk skew 76.1 ps at SS,
-the own check's core_clk insertion 253.4 to 329.5 ps at SS and 158.9 to
-211.0 ps at FF with the committed driving cells. Power is 70.89 mW at TT
-on the bench workload, and the static drop 1.29% on VDD and 1.62% on VSS,
-that is 43% and 54% of the 3% per rail budget (estimates, 2.5). Run r21's
-views (commit f7cb831) gave 243-340 ps of core_clk insertion at SS.
+Sign-off's own figures for the same database (run r30): setup +16.8 ps
+at SS and hold +1.3 ps at FF in func mode, and a core_clk port register
+skew of 28.7 ps at SS against the 55.6 ps allowed. The own check gives a
+core_clk insertion of 225.5 to 315.6 ps at SS and 144.8 to 209.2 ps at
+FF with the committed driving cells, and a skew of 90.2 ps at SS. Power
+is 69.65 mW at TT on the bench workload, and the static drop 1.41% on
+VDD and 1.60% on VSS, that is 47% and 53% of the 3% per rail budget
+(estimates, 2.5). Run r24's views (commit d4671e3) gave 226-313 ps of
+core_clk insertion at SS.
 
 The checks below were made on the views of run r12 (``a0_eco``) and have
-not been repeated on r21's or r24's.
+not been repeated on the views of later runs.
 
 Every clock-to-output arc is slowest at SS and fastest at FF. At the same
 load, the models' clock-to-output delays were within 5.2 ps of the block's
@@ -229,45 +231,45 @@ spacing; west, north and south pins keep their coordinates. The eastmost 6%
 of the A0 outline is kept free of macros and north or south pins for this
 reason.
 
-5.1 Figures of run r27
+5.1 Figures of run r30
 ----------------------
 
-Run r27 refitted B0 from run r24's signed-off A0 database (``make b0``:
-the refit, A0's tree, routing and ECO stage with B0's settings, variant
-``b0_eco``) and ran ``signoff run signoff/mme_b0.toml`` on it beside B0's
-own checks (``make b0-steps``). B0's views were built from that database
-(``make views STEPPING=b0``, exit status 0) and their timing models read
-with ``python3 scripts/view_figures.py build/views/b0``. Power, IR drop
-and every figure of the models rest on the SRAMs' typical-only and
-abstract views and are estimates.
+The release run r30 (commit 2d977d7) refitted B0 from its own A0 database
+(``make b0``: the refit, A0's tree, routing and ECO stage with B0's
+settings, variant ``b0_eco``) and ran ``signoff run
+signoff/mme_b0.toml`` on it beside B0's own checks (``make b0-steps``).
+B0's views were built from that database (``make views STEPPING=b0``,
+exit status 0) and their timing models read with ``python3
+scripts/view_figures.py build/views/b0``. Power, IR drop and every figure
+of the models rest on the SRAMs' typical-only and abstract views and are
+estimates.
 
 =============================== ==========================================
-figure                          B0, run r27
+figure                          B0, run r30
 =============================== ==========================================
 die                             317.250 x 168.750 um, 53,536 um2
 pins                            514; west, north and south pins at A0's
                                 coordinates, 187 east pins shifted by
                                 -16.740 um in A0's order and spacing (own
                                 pin comparison: 14 of 14 pass)
-setup at SS, hold at FF         +20.6 ps, +5.6 ps (sign-off, extracted),
+setup at SS, hold at FF         +11.3 ps, +9.2 ps (sign-off, extracted),
                                 TNS 0
-core_clk insertion SS           256.7/305.3/336.4 ps (min/mean/max), skew
-                                79.7 ps (own check, routed): the maximum
-                                misses 333 ps
-core_clk insertion FF           160.9/192.7/215.0 ps, skew 54.1 ps
-SRAM clock at SS                286.9 to 327.0 ps, 21.8 ps from the
+core_clk insertion SS           227.9/270.3/308.8 ps (min/mean/max), skew
+                                80.9 ps (own check, routed)
+core_clk insertion FF           153.1/182.8/206.5 ps, skew 53.4 ps
+SRAM clock at SS                252.8 to 275.0 ps, 17.4 ps from the
                                 register mean
-ctrl_clk insertion SS, FF       77.3 to 81.2 ps, 47.2 to 49.5 ps
-power at TT                     71.00 mW on the bench workload (estimate)
-static IR drop                  1.35% VDD, 1.62% VSS of the 3% per rail
+ctrl_clk insertion SS, FF       73.6 to 77.4 ps, 42.9 to 44.8 ps
+power at TT                     69.76 mW on the bench workload (estimate)
+static IR drop                  1.48% VDD, 1.61% VSS of the 3% per rail
                                 budget (estimate)
-utilization, SLVT share         53.9%, 7.1%
+utilization, SLVT share         54.2%, 6.6%
 sign-off verdict                SIGNOFF PASS mme_b0: 29 passed
-DRC windows checked             284 of 544, 0 violations (the sign-off draw
-                                and seeds 1 to 3 on r27's layout)
+DRC windows checked             283 of 544, 0 violations (the sign-off
+                                draw and seeds on r30's layout)
 =============================== ==========================================
 
-B0's timing models (run r27), as in 2.6: insertion of a rising edge from
+B0's timing models (run r30), as in 2.6: insertion of a rising edge from
 the earliest to the latest sink without the port's driving cell, and
 clock-to-output at the smallest load of the tables (1.44 fF).
 
@@ -275,9 +277,9 @@ clock-to-output at the smallest load of the tables (1.44 fF).
 corner core_clk     ctrl_clk     core_clk to     ctrl_clk to
        insertion    insertion    output          output
 ====== ============ ============ =============== ===============
-SS     221-311 ps   65-71 ps     391-601 ps      199-293 ps
-TT     176-247 ps   51-56 ps     302-454 ps      147-202 ps
-FF     152-215 ps   43-48 ps     252-375 ps      117-154 ps
+SS     212-311 ps   58-66 ps     382-583 ps      193-288 ps
+TT     171-251 ps   46-53 ps     301-440 ps      143-198 ps
+FF     152-223 ps   40-47 ps     258-373 ps      115-152 ps
 ====== ============ ============ =============== ===============
 
 The port budgets of section 3 hold for B0 unchanged; the east pins keep
@@ -292,5 +294,6 @@ from the die's lower left corner, in the order of the outline (west from
 south to north, north from west to east, east from north to south, south
 from east to west); the header counts the supply straps. They are
 generated by ``make pin-tables`` (scripts/pin_table.tcl) from the final
-databases named in their first line: A0 from run r24's (identical rows to r21's), B0 from run
-r27's (identical rows to r19's). The west, north and south rows of the two tables are identical.
+databases named in their first line, both from the release run r30 (rows
+identical to those of runs r24 and r27). The west, north and south rows of
+the two tables are identical.
