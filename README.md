@@ -130,10 +130,9 @@ Closed at this commit:
   of it (run r25); at one cut every 0.54 um each route peaks at about
   39.2 GB without swap (run r30)
 - clock-pin slew at TT (r30: A0 34.8 ps, B0 34.0 ps, limit 60 ps)
-- CI in about 14 to 17 minutes (run r16; `make ci` on a clean clone of
-  commit 9e9d026 with an empty HOME: 8 passed, 0 failed, 13 min 31 s;
-  later commits change documents, runs/, doc/pins_*.csv, comments in
-  flow/config.mk and the list of open sign-off items, now removed)
+- CI in about 13 to 17 minutes (run r16; `make ci` on a clean clone of
+  commit 8acd4c5 with an empty HOME: 8 passed, 0 failed, 12 min 54 s;
+  the commit that follows changes this README only)
 - own checks: four-state reset simulation, scan shift through every chain,
   utilization against the stepping's target, SLVT share and clock figures,
   floorplan and scan check, and the pin comparison between the steppings
