@@ -76,8 +76,10 @@ ADD        = $(shell awk -v first="$(1)" -v second="$(2)" 'BEGIN { printf "%.3f"
 export CORE_AREA := $(CORE_X) $(CORE_Y) $(call ADD,$(CORE_X),$(CORE_W)) $(call ADD,$(CORE_Y),$(CORE_H))
 export DIE_AREA  := 0 0 $(call ADD,$(call ADD,$(CORE_X),$(CORE_W)),$(CORE_X)) $(call ADD,$(call ADD,$(CORE_Y),$(CORE_H)),$(CORE_Y))
 
-# West, north and south pins keep the first outline's coordinates.
-export MME_PIN_REFERENCE_WIDTH ?= 221.0
+# North and south pins are placed at fractions of A0's core width (330.0
+# snapped to the site grid), which B0 keeps for its west, north and south
+# pins.
+export MME_PIN_REFERENCE_WIDTH ?= 329.994
 
 # Utilization window held by the floorplan check on the placed database: the
 # outline is sized for 51% after routing, which adds repair and tree cells.

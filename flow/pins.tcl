@@ -22,7 +22,8 @@ set core_x0    [expr {[$core xMin] / double($dbu)}]
 set core_y0    [expr {[$core yMin] / double($dbu)}]
 set core_y1    [expr {[$core yMax] / double($dbu)}]
 
-# North and south positions count from the first outline's core width.
+# North and south positions count from A0's core width. B0 loses less than
+# the clear east strip of 0.06 W, so it keeps them.
 set reference_width $::env(MME_PIN_REFERENCE_WIDTH)
 
 set track_pitch  0.048
@@ -144,8 +145,11 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 set ctrl_chain_x [on_track [expr {$core_x0 + 0.92 * $reference_width}]]
 place_on_edge north [list [lindex $scan_inputs end] [lindex $scan_outputs end]] $ctrl_chain_x [expr {$ctrl_chain_x + 1.0}]
 
-# The clock enters between the middle chains, near the centre of the lanes.
-set clock_x [on_track [expr {$north_start + ($core_chains / 2) * $chain_step}]]
+# The clock enters between the two chains nearest the centre of the lane
+# band (0.28 W to 0.78 W).
+set lane_centre  [expr {$core_x0 + 0.53 * $reference_width}]
+set clock_border [expr {round(($lane_centre - $north_start) / $chain_step)}]
+set clock_x [on_track [expr {$north_start + $clock_border * $chain_step}]]
 place_on_edge north {core_rst_n core_clk scan_en} [expr {$clock_x - 1.0}] [expr {$clock_x + 1.0}]
 
 # ============================================================================

@@ -199,6 +199,7 @@ module mme
   logic        cp_sine_done;
   logic [31:0] cp_sine_rdata;
   logic        cp_bank_req;
+  logic        cp_bank_grant;
   logic [1:0]  cp_bank_lane;
   logic        cp_bank_we;
   logic [7:0]  cp_bank_addr;
@@ -273,6 +274,7 @@ module mme
     .cp_state_done   (cp_state_done),
     .cp_state_rdata  (cp_state_rdata),
     .cp_bank_req     (cp_bank_req),
+    .cp_bank_grant   (cp_bank_grant),
     .swap_request    (swap_request),
     .active_bank     (active_bank),
     .swap_pending    (swap_pending),
@@ -475,6 +477,7 @@ module mme
     .cp_sine_done   (cp_sine_done),
     .cp_sine_rdata  (cp_sine_rdata),
     .cp_bank_req    (cp_bank_req),
+    .cp_bank_grant  (cp_bank_grant),
     .cp_bank_lane   (cp_bank_lane),
     .cp_bank_we     (cp_bank_we),
     .cp_bank_addr   (cp_bank_addr),

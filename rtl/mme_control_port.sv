@@ -49,6 +49,7 @@ module mme_control_port
 
   // Shadow coefficient banks
   output logic        cp_bank_req,
+  output logic        cp_bank_grant,
   output logic [1:0]  cp_bank_lane,
   output logic        cp_bank_we,
   output logic [7:0]  cp_bank_addr,
@@ -327,6 +328,10 @@ module mme_control_port
       end
     end
   end
+
+  // A bank access granted in this cycle, which the sequencer sees before
+  // cp_bank_req rises, so that no swap changes the shadow bank under it
+  assign cp_bank_grant = (core_state == CORE_DECODE) & target_bank & memory_access & shadow_free;
 
   // Memory request fields
   assign cp_state_we    = command_write;

@@ -55,6 +55,7 @@ module mme_sequencer
   output logic        cp_state_done,
   output logic [63:0] cp_state_rdata,
   input  logic        cp_bank_req,
+  input  logic        cp_bank_grant,
   input  logic        swap_request,
   output logic        active_bank,
   output logic        swap_pending,
@@ -147,9 +148,10 @@ module mme_sequencer
   logic [1:0] readers_bank1_next;
   logic       active_bank_next;
 
-  // A swap waits while a control access to a bank is in progress, so the
-  // access never lands in the bank that becomes active.
-  assign swap_now         = step & swap_pending & shadow_free & ~cp_bank_req;
+  // A swap waits while a control access to a bank is in progress, from the
+  // cycle in which it is granted, so the access never lands in the bank that
+  // becomes active.
+  assign swap_now         = step & swap_pending & shadow_free & ~cp_bank_req & ~cp_bank_grant;
   assign active_bank_next = active_bank ^ swap_now;
   assign admit_bank       = active_bank_next;
 

@@ -39,8 +39,16 @@ module mme_shaft_link
   logic        torque_update;
   logic [31:0] load_torque [MACHINES];
 
+  // An update sampled at an edge of the synchronized reset is dropped
   always_ff @(posedge clk) begin
-    torque_valid_in   <= shaft_torque_valid;
+    if (rst) begin
+      torque_valid_in <= 1'b0;
+    end else begin
+      torque_valid_in <= shaft_torque_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     torque_machine_in <= shaft_torque_machine;
     torque_in         <= shaft_torque;
   end

@@ -46,11 +46,20 @@ module mme_solver_port (
   logic        step_in;
   logic        volt_transfer;
 
+  // A strobe sampled at an edge of the synchronized reset is dropped. A
+  // transfer sampled there is dropped by the reset window below.
   always_ff @(posedge clk) begin
     volt_valid_in   <= sol_volt_valid;
     volt_machine_in <= sol_volt_machine;
     volt_data_in    <= sol_volt_data;
-    step_in         <= sol_step;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      step_in <= 1'b0;
+    end else begin
+      step_in <= sol_step;
+    end
   end
 
   // Ready as seen by the solver in the sampled cycle

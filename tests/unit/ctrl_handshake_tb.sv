@@ -119,6 +119,7 @@ module ctrl_handshake_tb;
     .cp_sine_done   (cp_sine_done),
     .cp_sine_rdata  (cp_sine_rdata),
     .cp_bank_req    (cp_bank_req),
+    .cp_bank_grant  (),
     .cp_bank_lane   (cp_bank_lane),
     .cp_bank_we     (cp_bank_we),
     .cp_bank_addr   (cp_bank_addr),

@@ -139,6 +139,7 @@ module port_solver_tb;
     .cp_state_done   (cp_state_done),
     .cp_state_rdata  (cp_state_rdata),
     .cp_bank_req     (1'b0),
+    .cp_bank_grant   (1'b0),
     .swap_request    (1'b0),
     .active_bank     (active_bank),
     .swap_pending    (swap_pending),
