@@ -38,7 +38,7 @@ ECO_ROUTE   ?= 0
 ECO_RESULTS  = $(FLOW_BUILD)/results/asap7/mme/$(ECO_VARIANT)
 ORFS_ECO     = $(call orfs_in,$(ECO_VARIANT))
 
-.PHONY: synth floorplan place cts grt route finish eco ci-place ci-checks flow-clean
+.PHONY: synth floorplan place cts grt route finish eco ci-place ci-checks floorplan-check-bad flow-clean
 
 # ============================================================================
 # Stages
@@ -119,6 +119,19 @@ ci-checks:
 	$(ORFS) run RUN_SCRIPT=$(MME_ROOT)/scripts/flow_figures.tcl RUN_LOG_NAME_STEM=flow_figures \
 	    MME_ODB=$(FLOW_RESULTS)/3_place.odb || status=1; \
 	exit $$status
+
+# A placed database with release 1.0's north and south pins must fail the
+# floorplan check, and name probe_valid
+floorplan-check-bad: FLOW_VARIANT = ci
+floorplan-check-bad:
+	mkdir -p $(BUILD)/floorplan
+	MME_ODB=$(FLOW_RESULTS)/3_place.odb MME_BAD_ODB=$(abspath $(BUILD))/floorplan/bad.odb \
+	MME_PIN_TABLE=tests/cases/floorplan_check/pins_release_1_0.csv \
+	    openroad -no_init -no_splash -threads 2 -exit tests/cases/floorplan_check/move_pins.tcl
+	$(ORFS) run RUN_SCRIPT=$(MME_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+	    MME_ODB=$(abspath $(BUILD))/floorplan/bad.odb > $(BUILD)/floorplan/bad.log 2>&1; status=$$?; \
+	cat $(BUILD)/floorplan/bad.log; \
+	test $$status -ne 0 && grep -q '^FAIL  pin_spans .*probe_valid' $(BUILD)/floorplan/bad.log
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

@@ -264,6 +264,64 @@ foreach bterm [$block getBTerms] {
 report [expr {[llength $pin_faults] == 0}] pin_sides \
     "$pin_count pins checked[expr {[llength $pin_faults] ? ": [join [lrange $pin_faults 0 9] {, }]" : ""}]"
 
+# North and south spans, as fractions of A0's core width from the west core
+# edge: probe pins over the west band, each core chain's pins over its own
+# strip of 0.02 W to 0.90 W, the ctrl_clk chain short of the clear strip,
+# and the clock, reset and scan enable within a chain's strip of the centre
+# of the lane band.
+proc pin_centre {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        return ""
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            return [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        }
+    }
+    return ""
+}
+
+set pin_width_ref [setting MME_PIN_REFERENCE_WIDTH]
+set span_faults {}
+set span_count  0
+if {$pin_width_ref ne ""} {
+    set spans {}
+    foreach bterm [$block getBTerms] {
+        if {[string match probe_* [$bterm getName]]} {
+            lappend spans [$bterm getName] 0.03 0.26
+        }
+    }
+    set chain_total 0
+    while {[$block findBTerm "scan_in\[$chain_total\]"] ne "NULL"} {
+        incr chain_total
+    }
+    set chain_span [expr {0.88 / ($chain_total - 1)}]
+    for {set chain 0} {$chain < $chain_total - 1} {incr chain} {
+        set from [expr {0.02 + $chain * $chain_span}]
+        set to   [expr {$from + $chain_span}]
+        lappend spans "scan_in\[$chain\]" $from $to "scan_out\[$chain\]" $from $to
+    }
+    set last [expr {$chain_total - 1}]
+    lappend spans "scan_in\[$last\]" 0.90 0.94 "scan_out\[$last\]" 0.90 0.94
+    foreach name {core_clk core_rst_n scan_en} {
+        lappend spans $name [expr {0.53 - $chain_span}] [expr {0.53 + $chain_span}]
+    }
+    foreach {name from to} $spans {
+        incr span_count
+        set x [pin_centre $name]
+        set low  [expr {$core_x0 + $from * $pin_width_ref}]
+        set high [expr {$core_x0 + $to * $pin_width_ref}]
+        if {$x eq ""} {
+            lappend span_faults "$name has no pin"
+        } elseif {$x < $low - $tolerance || $x > $high + $tolerance} {
+            lappend span_faults [format "%s at x %.3f outside %.3f to %.3f" $name $x $low $high]
+        }
+    }
+}
+report [expr {$span_count > 0 && [llength $span_faults] == 0}] pin_spans \
+    "$span_count north and south pins checked against W = $pin_width_ref um[expr {[llength $span_faults] ? ", [llength $span_faults] outside: [join [lrange $span_faults 0 9] {, }]" : ""}]"
+
 # ============================================================================
 # Scan chains
 # ============================================================================
