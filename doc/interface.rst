@@ -15,6 +15,8 @@ stream on the south edge. Every port is registered at the boundary. An input
 goes straight to a flop and an output comes straight from a flop. The only
 exception is ``sol_stamp_ready``, which directly selects hold or advance of
 the stamp output registers (section 4). Numbers are FP32 unless stated.
+A count of cycles between two events is the difference between the rising
+edges of the clock at which the two events are sampled.
 ``LANES`` is 4, so the engine serves ``MACHINES`` = 8 machines, indices 0 to 7.
 
 2 Ports
@@ -34,7 +36,7 @@ sol_stamp_ready            in    1      core_clk    solver takes the beat
 sol_stamp_machine          out   4      core_clk    machine index
 sol_stamp_beat             out   2      core_clk    beat number 0, 1, 2
 sol_stamp_data             out   96     core_clk    three FP32 values (section 4)
-sol_step                   in    1      core_clk    step strobe
+sol_step                   in    1      core_clk    step strobe, one at each edge sampled high
 shaft_torque_valid         in    1      core_clk    load torque valid
 shaft_torque_machine       in    4      core_clk    machine index
 shaft_torque               in    32     core_clk    load torque T_load, N m
@@ -73,8 +75,14 @@ A transfer takes place at a rising edge of ``core_clk`` where
 admitted in the next cycle. ``sol_volt_ready`` is driven from a flop and does
 not depend on ``sol_volt_valid`` in the same cycle.
 
+Once the solver raises ``sol_volt_valid``, it holds it high with the same
+index and voltages until the transfer or a core reset.
+
 The solver presents voltages no faster than one machine every
-216 / LANES = 54 cycles, counted between transfers. ``sol_volt_ready`` is
+216 / LANES = 54 cycles, counted from the transfer of the last admitted
+machine. A transfer dropped for an index of ``MACHINES`` or more does not
+start a new spacing, and ready returns as soon as a machine can be admitted.
+``sol_volt_ready`` is
 never high in two consecutive cycles, because a ready driven from a flop
 cannot see a transfer at its own edge. A solver that raises valid late can
 therefore lose one cycle, and one that keeps the stated spacing loses none. The block enforces the
@@ -85,7 +93,7 @@ be admitted at once. The cases below are defined.
 case                                                outcome
 =================================================== ==========================================================
 voltages presented sooner than 54 cycles            held off by ``sol_volt_ready``; none lost
-after the last transfer
+after the last admitted machine's transfer
 the same index while its record is busy             accepted, then held until the record's busy bit clears
 (its previous evaluation not yet written back)      (specification 6.2); ready stays low; no turnaround bound
 the next voltages after a held machine              held off by ready until they can be admitted 54 cycles
@@ -93,7 +101,11 @@ the next voltages after a held machine              held off by ready until they
                                                     time; no turnaround bound
 index of ``MACHINES`` or more                       accepted and dropped; no stamps, no state change;
                                                     the DROPPED register counts it
-all three LU contexts busy (stamps held back)       ready stays low until a context is free
+all three LU contexts busy (stamps held back)       ready stays low until a context is free; a context is
+                                                    held until its machine's last write-back and until its
+                                                    three beats have moved into the stamp output stage,
+                                                    which holds the beats of one machine, so with
+                                                    ``sol_stamp_ready`` held low four machines are accepted
 =================================================== ==========================================================
 
 4 Stamp transfer
@@ -133,7 +145,9 @@ machine ``shaft_torque_machine`` is replaced by ``shaft_torque``. An index of
 machine is admitted. An update at the pins in or before the cycle of the
 voltage transfer applies to that evaluation, and one in a later cycle applies
 to the next. A machine held for a busy record samples its torque at its later
-admission. A core reset sets every load torque to +0.
+admission and takes the updates sampled up to and including the edge that
+begins its admission cycle, as a machine admitted at once takes those up to
+its transfer edge. A core reset sets every load torque to +0.
 
 After a machine's speed and angle update, ``shaft_state_valid`` is high for
 one cycle with the machine's index, ``shaft_speed`` = wn and ``shaft_angle`` =
@@ -143,7 +157,9 @@ the new theta (specification 2.4). There is no back-pressure.
 ==============
 
 While bit 0 of CONTROL is set, every completed machine gives two beats on
-consecutive cycles, each with ``probe_valid`` high for one cycle. Beat 0 holds
+consecutive cycles, each with ``probe_valid`` high for one cycle. The bit is
+taken in the cycle in which a machine completes, so the machine gives both
+beats or none. Beat 0 holds
 i_a in [31:0] and i_b in [63:32]; beat 1 holds i_c in [31:0] and T in [63:32].
 There is no back-pressure. The beats follow the machines' completion order,
 which is their admission order. ``probe_data`` is 0 from a core reset until the first beat.
@@ -268,17 +284,20 @@ A lane index of ``LANES`` or more reads 0 and ignores writes.
 8.4 Registers
 -------------
 
-Unlisted register addresses read 0 and ignore writes. All registers are reset
-by ``core_rst_n``. The registers are below.
+Unlisted register addresses, and unlisted bits of the listed registers, read
+0 and ignore writes. All registers are reset by ``core_rst_n``. STEPS,
+ADMITTED and DROPPED are 32-bit counters that wrap. The registers are below.
 
 ======= =========== ====== ===========================================================
 addr    name        access contents
 ======= =========== ====== ===========================================================
 0x000   CONTROL     RW     [0] probe enable
-0x001   SWAP        RW     write [0] = 1: request a bank swap; read [0]: swap pending
+0x001   SWAP        RW     write [0] = 1: request a bank swap (a write of 0 has no effect and
+                           does not cancel a pending swap); read [0]: swap pending
 0x002   STATUS      R      [0] active bank, [1] swap pending, [2] shadow bank free
 0x003   BUSY        R      [7:0] busy bit of each record
-0x004   STEPS       R      step strobes since reset, wraps
+0x004   STEPS       R      step strobes since reset (edges at which ``sol_step`` was sampled
+                           high), wraps
 0x005   ADMITTED    R      machines admitted since reset, wraps
 0x006   DROPPED     R      transfers dropped for an index of MACHINES or more, wraps
 0x007   CONFIG      R      [3:0] LANES, [7:4] MACHINES
@@ -287,13 +306,17 @@ addr    name        access contents
 9 Resets at the ports
 =====================
 
-Port behaviour counts from the synchronized resets. While ``core_rst_n`` or
-its synchronized copy is active, ``sol_volt_ready``,
-``sol_stamp_valid``, ``shaft_state_valid`` and ``probe_valid`` are low and
-shaft torque updates are ignored. While either reset is active ``ctrl_ack``
-is low. ``sol_volt_ready`` rises in the first cycle after the synchronized core
-reset ends, three cycles after the pin is released. ``ctrl_ack`` falls within
-three ``ctrl_clk`` edges of either reset being asserted. A request raised
+Port behaviour counts from the synchronized resets. ``sol_volt_ready``,
+``sol_stamp_valid``, ``shaft_state_valid`` and ``probe_valid`` come from flops
+that reset behind the two-flop synchronizer, so they fall within three
+``core_clk`` edges of ``core_rst_n`` being asserted and stay low while its
+synchronized copy is active. A voltage transfer in those cycles is dropped
+with the machines in flight. While ``core_rst_n`` or its synchronized copy is
+active, shaft torque updates and step strobes are ignored.
+``sol_volt_ready`` is first sampled high at the fourth rising edge of
+``core_clk`` after ``core_rst_n`` is released. While either reset is active
+``ctrl_ack`` is low, and it falls within three ``ctrl_clk`` edges of either
+reset being asserted. A request raised
 during a reset or in the first cycle after it is performed once. A SWAP write
 cut off by a reset is performed again when the request is repeated, which
 requests one more swap; hosts should read SWAP before repeating it. The minimum length of each reset is 8
@@ -308,14 +331,15 @@ resource.
 ================================================== =================================================================
 meeting                                            outcome
 ================================================== =================================================================
-swap request and lane reads                        the swap takes effect at the next ``sol_step``, and a machine whose
-                                                   voltages transfer in the cycle of the strobe or later uses the new
-                                                   bank; each machine
-                                                   keeps the bank select latched at its admission for both passes,
-                                                   so the swap applies from the first machine admitted after the
-                                                   strobe
+swap request and lane reads                        the swap takes effect at the next strobe; every machine uses the
+                                                   bank that is active at its admission, for both passes, so a
+                                                   machine whose voltages transfer at the edge of the strobe or later
+                                                   uses the new bank, and so does a machine held for a busy record
+                                                   that transferred before the strobe and is admitted after it (it
+                                                   also samples its torque at admission)
 swap and the retiring bank                         STATUS[2] (shadow free) is low from the swap until the last
-                                                   machine that reads the retiring bank has left pass 2
+                                                   machine that reads the retiring bank has left pass 2; it stays
+                                                   high at a swap when no machine in flight reads that bank
 control access to a bank while shadow free is low  waits until it is high; it reaches the shadow bank of that time
 swap request while shadow free is low              stays pending and is taken at the first strobe with shadow free;
                                                    a swap is also deferred while a control bank access is in progress

@@ -457,7 +457,11 @@ event                          effect
 ``core_rst_n`` alone           engine, solver, shaft and probe ports cleared; in-flight
                                machines are dropped; bank select 0; swap request,
                                step count and busy bits cleared; both ends of the
-                               control handshake cleared; SRAM contents kept
+                               control handshake cleared; SRAM contents kept, and
+                               each record word of a machine in flight holds its
+                               value from before or after that evaluation, so the
+                               host writes the record again before the machine is
+                               used
 ``ctrl_rst_n`` alone           both ends of the control handshake cleared; the
                                engine and the core-side registers keep running
 either reset                   ``ctrl_ack`` low; a request waits until both resets
@@ -551,7 +555,10 @@ machine's beat 2 of the previous evaluation has transferred never has a
 machine held, so the bound then applies to every machine. A network solver
 works this way, because it needs the stamps to solve for the voltages. A
 machine holds an LU context from admission to its last write-back, about 146
-cycles, so the engine keeps ceil(146 / 54) = 3 contexts. A release later than
+cycles, so the engine keeps ceil(146 / 54) = 3 contexts. The context is also
+held until the machine's three beats have moved into the stamp output stage,
+which holds the beats of one machine, so with ``sol_stamp_ready`` held low
+four machines are accepted. A release later than
 offset 162 would stall admission at full rate.
 
 7 Floorplan, clocking and power
@@ -752,10 +759,10 @@ routed database are repaired by a stage of their own, which times the
 routed layout on its extracted parasitics at the slow and the fast corner,
 against the mission constraints and the shift mode's hold budgets on the
 scan ports. Its default repair changes only threshold-voltage flavours:
-a slew-limited net's driver, and each cell on a path below a 5 ps setup
+a slew-limited net's driver, and each cell on a path below a 15 ps setup
 margin, goes to the next faster flavour of the same cell, which has the
 same layout and pins, so that no cell moves and no wire changes. A second
-mode adds and resizes cells (slew, setup and hold repair), places only
+mode adds and resizes cells (slew, setup and hold repair to a 5 ps margin), places only
 those cells, and routes again the nets whose pins were changed or moved,
 together with the nets of the cells beside them. The result is a database
 of its own, which sign-off reads.
