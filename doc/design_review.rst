@@ -174,11 +174,12 @@ row  failing case                             severity fix                      
      from 311.0 to 309.5 um lengthens its net          movement, claims no figure, and leaves the   paths through moved cells in the b0 run record
      to a driver that stays at 312.0 um in             slowed paths to the repairs after the tree,
      the next row from 1.0 to 2.5 um.                  at global routing and in b0_eco.
-31   Section 8's counts (7,980 moved cells,   none     None needed. A0's routed database holds      signoff's placement figure placed_cells
-     5.2% of all) imply about 153,000 cells            153,301 standard cells, and section 3        (153,301 in run r12) and its size check
-     against the 50,000 instances of the               corrects the planned size to 141,000 cells   against the locked cells entry
-     requirements.                                     with a ceiling of 282,000. Section 8 now
-                                                       states both.
+31   Section 8's counts (7,980 moved cells,   high     The size target is missed and listed.        signoff's placement figure placed_cells
+     5.2% of all) imply about 153,000 cells            Section 3 states the requirement of about    (153,301 in run r12) and its size check
+     against the 50,000 instances of the               50,000 instances and the synthesized count   against the locked cells entry of 50,000,
+     requirements.                                     against sign-off's 75,000, and section 8     which fails and stands in the pending list
+                                                       the routed count against it. No logic is
+                                                       removed to meet it.
 ==== ======================================== ======== ============================================ ==============================================
 
 Row 15 came from the derivation of the LU array's windows (specification

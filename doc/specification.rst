@@ -265,16 +265,18 @@ complement and wrap.
 3 Units
 =======
 
-The first synthesis (run r01) gave 146,980 cells and 19,194 flops at
-``LANES`` = 4, about three times the 50,000 cells first planned. The FP32
+The requirements plan about 50,000 instances, and sign-off's size check
+allows 1.5 times that, 75,000 synthesized cells. The design misses this
+target. The first synthesis (run r01) gave 146,980 cells and 19,194 flops at
+``LANES`` = 4, about three times the plan, and the synthesized netlist of
+release 1.0 has 141,242 cells (run r30), 153,175 after routing. The FP32
 units map to many simple ASAP7 cells, and the flops are spread over the
 units, with 4,416 (23%) in the three LU contexts, 4,248 in the four MAC lanes
-and about 4,600 in the four FMAs and the reciprocal. The planned size is
-therefore corrected to 141,000 cells, the synthesized count of the frozen RTL
-(141,242 in run r12), and the sign-off ceiling is twice that, 282,000 cells.
-``LANES`` = 3 would come nearer 50,000 by only about 5%, and at 72 cycles a
-machine it serves six machines a step where the function needs eight, so
-``LANES`` keeps its planned value of 4 with ten macros. No function was added or removed to change the size.
+and about 4,600 in the four FMAs and the reciprocal. ``LANES`` = 3 would come
+nearer 50,000 by only about 5%, and at 72 cycles a machine it serves six
+machines a step where the function needs eight, so ``LANES`` keeps its
+planned value of 4 with ten macros. No function was added or removed to
+change the size, and the miss stands in the pending list of sign-off.
 
 The block holds the units below, one module each.
 
@@ -802,8 +804,8 @@ r12, the one that A0's sign-off reads (after its timing ECO stage), and on
 that run's scan chain file and sign-off reports. Figures marked as estimates
 rest on the SRAMs' typical-only Liberty or on the power assumed for them.
 That database holds 153,301 standard cells without taps, filler and decap,
-against the planned size of 141,000 cells and the ceiling of 282,000 of
-section 3, which corrected the 50,000 instances first planned.
+against the planned size of about 50,000 instances of section 3, a target
+that the design misses.
 
 8.1 Outline
 -----------
@@ -1204,7 +1206,9 @@ target                      A0 (run r12)                        B0
 =========================== =================================== ===================================
 die                         333.990 x 168.750 um                317.250 x 168.750 um
 die area                    at most 56,361 um2 (56,360.8)       at most 53,542 um2 (53,535.9)
-standard cells              at most 282,000 (153,301)           at most 282,000
+standard cells              about 50,000 planned, at most       the same, missed (A0's netlist)
+                            75,000 synthesized; missed
+                            (153,301)
 utilization                 51%, within 1 point (51.2%)         54%, within 1 point (53.9%),
                                                                 a sign-off goal
 west, north and south pins  as placed by 7.2                    A0's coordinates
