@@ -40,6 +40,35 @@ unit:
 reset-x:
 	bash scripts/reset_x_check.sh
 
+# Runs of the top-level bench that the bench group does not take, with
+# Icarus. TB_RTL gives another copy of the RTL, with design.json's file names.
+TB_TESTS ?= swap_read swap_write reset_edge
+TB_RTL   ?= rtl
+TB_BUILD ?= $(BUILD)/tb
+TB_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+TB_FILES  = $(patsubst rtl/%,$(TB_RTL)/%,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+.PHONY: tb-tests
+tb-tests:
+	mkdir -p $(TB_BUILD)
+	iverilog -g2012 -o $(TB_BUILD)/mme_tb.vvp -s mme_tb $(TB_FILES) tb/mme_tb.sv $(TB_CELLS) \
+	    > $(TB_BUILD)/compile.log 2>&1 || { grep -i 'error' $(TB_BUILD)/compile.log | head -20; exit 1; }
+	@fail=0; \
+	for test in $(TB_TESTS); do \
+	  start=$$(date +%s); \
+	  vvp -n $(TB_BUILD)/mme_tb.vvp +test=$$test > $(TB_BUILD)/$$test.log 2>&1; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if grep -q '^BENCH PASS' $(TB_BUILD)/$$test.log && ! grep -q 'BENCH FAIL' $(TB_BUILD)/$$test.log; then \
+	    echo "PASS $$test ($$seconds s)"; \
+	  else \
+	    echo "FAIL $$test ($$seconds s, log $(TB_BUILD)/$$test.log)"; \
+	    grep '^ERROR' $(TB_BUILD)/$$test.log | head -10; \
+	    fail=$$((fail + 1)); \
+	  fi; \
+	done; \
+	echo "$$fail of $(words $(TB_TESTS)) tests failed"; \
+	test $$fail -eq 0
+
 # ----------------------------------------------------------------------------
 # Sign-off groups run in CI
 # ----------------------------------------------------------------------------

@@ -65,6 +65,15 @@ files     = ["tb/mme_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=busy_hold"]
 
+# Swap strobes swept across a control access to a shadow bank word, and a
+# strobe and a torque update at the edges where the synchronized core reset
+# ends. make tb-tests runs the same tests with Icarus.
+[[extra_bench]]
+top       = "mme_tb"
+files     = ["tb/mme_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=swap_read", "+test=swap_write", "+test=reset_edge"]
+
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------

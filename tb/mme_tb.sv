@@ -173,7 +173,8 @@ module mme_tb;
   // Run settings
   // ==========================================================================
 
-  string       test_name   = "workload";
+  // Icarus takes no case on a string, so the test name is held packed
+  bit [191:0]  test_name   = "workload";
   string       case_name   = "workload";
   string       next_case   = "";
   int          seed        = 1;
@@ -404,28 +405,33 @@ module mme_tb;
     end
   endfunction
 
+  // Icarus fails on size() of a queue local to an automatic function, so the
+  // queues that reorder a group are held here.
+  int group_pool  [$];
+  int group_order [$];
+
   // random order inside each group, keeping each machine's own order
   function automatic void shuffle_groups();
     for (int g = 0; g < group_count; g++) begin
-      int pool [$];
-      int order [$];
+      group_pool.delete();
+      group_order.delete();
       for (int k = 0; k < group_length[g]; k++)
-        pool.push_back(plan[group_start[g] + k]);
-      while (pool.size() > 0) begin
+        group_pool.push_back(plan[group_start[g] + k]);
+      while (group_pool.size() > 0) begin
         int pick;
         int machine;
-        pick = random_below(pool.size());
-        machine = slot_index[pool[pick]];
-        for (int k = 0; k < pool.size(); k++)
-          if (slot_index[pool[k]] == machine) begin
+        pick = random_below(group_pool.size());
+        machine = slot_index[group_pool[pick]];
+        for (int k = 0; k < group_pool.size(); k++)
+          if (slot_index[group_pool[k]] == machine) begin
             pick = k;
             break;
           end
-        order.push_back(pool[pick]);
-        pool.delete(pick);
+        group_order.push_back(group_pool[pick]);
+        group_pool.delete(pick);
       end
       for (int k = 0; k < group_length[g]; k++)
-        plan[group_start[g] + k] = order[k];
+        plan[group_start[g] + k] = group_order[k];
     end
   endfunction
 
@@ -461,14 +467,14 @@ module mme_tb;
   // every group in the machine order of the first, so no record is still busy
   function automatic void follow_first_order();
     for (int g = 1; g < group_count; g++) begin
-      int order [$];
+      group_order.delete();
       for (int k = 0; k < group_length[0]; k++)
         for (int j = 0; j < group_length[g]; j++)
           if (slot_index[plan[group_start[g] + j]] == slot_index[plan[group_start[0] + k]])
-            order.push_back(plan[group_start[g] + j]);
-      if (order.size() == group_length[g])
+            group_order.push_back(plan[group_start[g] + j]);
+      if (group_order.size() == group_length[g])
         for (int j = 0; j < group_length[g]; j++)
-          plan[group_start[g] + j] = order[j];
+          plan[group_start[g] + j] = group_order[j];
     end
   endfunction
 
@@ -1514,6 +1520,9 @@ module mme_tb;
       "bad_index":     begin case_name = "repeat";    traffic_mode = MODE_PACKED; end
       "special":       begin case_name = "special";   traffic_mode = MODE_PACKED;  probe_wanted = 1'b1; ctrl_period = 10.0; end
       "busy_hold":     begin case_name = "workload";  traffic_mode = MODE_PACKED; end
+      "swap_read":     begin case_name = "swap";      traffic_mode = MODE_STEPPED; machine_limit = 1; ctrl_period_run = 10.0; end
+      "swap_write":    begin case_name = "swap";      traffic_mode = MODE_STEPPED; machine_limit = 1; ctrl_period_run = 10.0; end
+      "reset_edge":    begin case_name = "highspeed"; traffic_mode = MODE_PACKED;  ctrl_period_run = 10.0; end
       default:         fail({"unknown test ", test_name});
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -1525,7 +1534,7 @@ module mme_tb;
     reset_length = 8.0 * (ctrl_period_run > ctrl_period ? ctrl_period_run : ctrl_period);
     if (reset_length < 72.0 * core_period)
       reset_length = 72.0 * core_period;
-    $display("test %s seed %0d case %s: core_clk %0.3f ns, ctrl_clk %0.3f ns loading, %0.3f ns after, reset %0.3f ns",
+    $display("test %0s seed %0d case %s: core_clk %0.3f ns, ctrl_clk %0.3f ns loading, %0.3f ns after, reset %0.3f ns",
              test_name, seed, case_name, core_period, ctrl_period, ctrl_period_run > 0.0 ? ctrl_period_run : ctrl_period,
              reset_length);
   endtask
@@ -2119,6 +2128,312 @@ module mme_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Swap strobe against a control access to a bank
+  // --------------------------------------------------------------------------
+
+  localparam int ACCESS_RAISE = 15;
+  localparam int STROBE_FIRST = 10;
+  localparam int STROBE_LAST  = 30;
+  localparam int RAISE_EDGE   = 3;
+
+  int          access_word = -1;
+  int          access_eval   [0:1];
+  int          access_before [0:1];
+  int          record_holds = -1;
+  bit          access_done = 1'b0;
+  logic [31:0] access_value = 32'd0;
+  int          swaps_taken = 0;
+  int          swaps_deferred = 0;
+  int          swaps_after = 0;
+  int          raise_least = 1000;
+  int          raise_most = -1;
+
+  // The word is a pass-2 word of lane 0 that both coefficient sets use. A
+  // write that lands in the bank machine 0 is reading then changes products
+  // that are formed after it, and a read of either bank differs from 0 and
+  // from the other bank.
+  function automatic void choose_access();
+    logic [63:0] first;
+    logic [63:0] second;
+    access_word = -1;
+    for (int w = 36 / LANES; w < COEF_WORDS; w++) begin
+      first = bank_word(0, 0, w);
+      second = bank_word(1, 0, w);
+      if (first[23:0] != 24'd0 && first[55:32] != 24'd0 && second[23:0] != 24'd0 && second[55:32] != 24'd0
+          && first[31:0] != second[31:0])
+        access_word = w;
+    end
+    if (access_word < 0)
+      fail($sformatf("bench: case %s has no lane 0 word that both banks use", case_name));
+
+    // machine 0's first evaluation on each bank, and the one before it
+    foreach (access_eval[bank]) begin
+      int previous;
+      access_eval[bank] = -1;
+      access_before[bank] = -1;
+      previous = -1;
+      for (int e = 0; e < eval_count && access_eval[bank] < 0; e++)
+        if (field(e, F_MACHINE) == 32'd0) begin
+          if (field(e, F_BANK) == 32'(bank)) begin
+            access_eval[bank] = e;
+            access_before[bank] = previous;
+          end
+          previous = e;
+        end
+      if (access_eval[bank] < 0)
+        fail($sformatf("bench: case %s has no evaluation of machine 0 on bank %0d", case_name, bank));
+    end
+  endfunction
+
+  // machine 0's record after an earlier evaluation (-1: state.hex)
+  task automatic restore_record(input int earlier);
+    for (int w = 0; w <= 10; w++)
+      word_write(state_address(w), earlier >= 0 ? record_after(earlier, w) : state_initial[w]);
+    record_holds = earlier;
+  endtask
+
+  // One point: a swap is pending, machine 0 transfers at T and reads the
+  // active bank until the end of pass 2, the host raises a bank access at
+  // T + 15 + lead and sol_step is high once, offset cycles after the request
+  // rose. A strobe that meets the access leaves the swap pending. One that
+  // comes earlier swaps first, and the access waits for the retiring bank.
+  // One that comes later swaps after the access, which reached the bank that
+  // is then made active.
+  task automatic swap_access_point(input bit write, input int offset, input int lead);
+    string       what;
+    int          active;
+    int          slot;
+    int          raise_cycles;
+    int          errors_before;
+    bit          swapped;
+    bit          found;
+    longint      raised;
+    realtime     start;
+    logic [11:0] address;
+    logic [31:0] status;
+    logic [63:0] scratch;
+    logic [63:0] active_word;
+    logic [63:0] shadow_word;
+    logic [63:0] word;
+    if (write)
+      what = $sformatf("half-1 bank write, strobe offset %0d, lead %0d", offset, lead);
+    else
+      what = $sformatf("half-0 bank read, strobe offset %0d, lead %0d", offset, lead);
+    errors_before = errors;
+    active = active_bank_model;
+    address = bank_address(0, access_word);
+    active_word = bank_word(active, 0, access_word);
+    shadow_word = bank_word(1 - active, 0, access_word);
+    if (record_holds != access_before[active])
+      restore_record(access_before[active]);
+
+    // staging register, coefficient fields only
+    scratch = {8'h00, 24'(random_next()), 8'h00, 24'(random_next())};
+    if (write)
+      reg_write(address, scratch[31:0]);
+
+    // swap pending, shadow free
+    reg_write(REG_SWAP, 32'd1);
+    reg_read(REG_STATUS, status);
+    if (status[2:0] != {2'b11, 1'(active)})
+      fail($sformatf("%s: STATUS %h after the swap request, expected pending and shadow free with active bank %0d",
+                     what, status, active));
+
+    // The transfer is placed against the control clock, so that the request
+    // rises at its third edge from here, 15 + lead cycles after T. A word
+    // serves two slots, so a lane reads its bank about every other cycle, and
+    // the lead moves the access by one cycle against those reads.
+    slot = new_slot(access_eval[active], 0);
+    @(posedge ctrl_clk);
+    start = $realtime;
+    @(posedge core_clk);
+    present_slot(slot, edge_count + int'(RAISE_EDGE * ctrl_period / core_period) - ACCESS_RAISE - lead - 1, 1'b0);
+    sol_volt_valid_drive <= 1'b0;
+    record_holds = access_eval[active];
+    while ($realtime < start + (RAISE_EDGE - 1.5) * ctrl_period)
+      @(posedge ctrl_clk);
+
+    // access raised, strobe after it
+    access_done = 1'b0;
+    fork
+      begin
+        if (write)
+          reg_write(address | 12'd1, scratch[63:32]);
+        else
+          reg_read(address, access_value);
+        access_done = 1'b1;
+      end
+    join_none
+    @(ctrl_raised);
+    raised = edge_count;
+    raise_cycles = int'(raised - slot_transfer_edge[slot]);
+    if (raise_cycles < raise_least)
+      raise_least = raise_cycles;
+    if (raise_cycles > raise_most)
+      raise_most = raise_cycles;
+    pulse_step(raised + offset);
+    wait (access_done);
+
+    // swap taken or left pending
+    reg_read(REG_STATUS, status);
+    swapped = (status[0] != 1'(active));
+    if (!swapped && !status[1])
+      fail($sformatf("%s: STATUS %h, the swap was neither taken nor left pending", what, status));
+    if (swapped) begin
+      swaps_taken++;
+      active_bank_model ^= 1;
+    end
+    else
+      swaps_deferred++;
+
+    // read data from the shadow bank of the access
+    if (!write && access_value != shadow_word[31:0] && !(swapped && access_value == active_word[31:0])) begin
+      if (swapped)
+        fail($sformatf("%s: read %h, expected %h of bank %0d, or %h of bank %0d if the swap came first", what,
+                       access_value, shadow_word[31:0], 1 - active, active_word[31:0], active));
+      else
+        fail($sformatf("%s: read %h with the swap left pending, expected %h of bank %0d", what, access_value,
+                       shadow_word[31:0], 1 - active));
+    end
+
+    // written word in the shadow bank, which is the retiring one after a swap
+    found = 1'b0;
+    if (write) begin
+      word_read(address, word);
+      found = (word == scratch);
+      if (found)
+        word_write(address, swapped ? active_word : shadow_word);
+      else if (!swapped)
+        fail($sformatf("%s: read back %h with the swap left pending, written %h", what, word, scratch));
+      else if (word != active_word)
+        fail($sformatf("%s: retiring bank %0d read back %h, expected %h or the written %h", what, active, word,
+                       active_word, scratch));
+    end
+
+    // machine 0 against the case, then the swap taken; a failed point leaves
+    // the record to be written again
+    drain(what);
+    if (errors != errors_before)
+      record_holds = -2;
+    if (!swapped) begin
+      strobe_now();
+      active_bank_model ^= 1;
+    end
+    wait_status(active_bank_model, {what, ": swap after the access"});
+
+    // a write before the swap is in the bank now active, so swap once more
+    if (write && swapped && !found) begin
+      swap_idle();
+      word_read(address, word);
+      if (word == scratch) begin
+        word_write(address, shadow_word);
+        swaps_after++;
+      end
+      else
+        fail($sformatf("%s: written %h, found in neither bank (%h and %h)", what, scratch, active_word, word));
+    end
+  endtask
+
+  task automatic swap_access_test(input bit write);
+    choose_access();
+    if (access_word < 0)
+      return;
+    for (int offset = STROBE_FIRST; offset <= STROBE_LAST; offset++)
+      for (int lead = 0; lead < 2; lead++)
+        swap_access_point(write, offset, lead);
+    $display("swap %0s: lane 0 word %0d, request %0d to %0d cycles after the transfer, strobe %0d to %0d cycles after the request",
+             write ? "write" : "read", access_word, raise_least, raise_most, STROBE_FIRST, STROBE_LAST);
+    $display("swap %0s: swap taken at %0d strobes, left pending at %0d", write ? "write" : "read", swaps_taken,
+             swaps_deferred);
+    if (write)
+      $display("swap write: %0d writes went before a swap taken at the strobe", swaps_after);
+    if (swaps_deferred == 0)
+      fail("no strobe met the bank access, so the window missed its decode");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Inputs at the edges around the end of the synchronized core reset
+  // --------------------------------------------------------------------------
+
+  localparam logic [31:0] TORQUE_IGNORED = 32'h4489_8000;  // 1100 N m
+  localparam int          READY_EDGE     = 4;
+
+  // The core reset alone, at its minimum length, is asserted and released
+  // 0.4 of a cycle after an edge. At edge E1, the first after the release,
+  // and at E2 the synchronized reset is still active, so sol_volt_ready is
+  // first sampled high at E4. A strobe and a torque update are sampled at
+  // edge number strobe_edge alone.
+  task automatic reset_with_inputs(input int strobe_edge, input int machine, input logic [31:0] torque);
+    bit ready [0:READY_EDGE-1];
+    @(posedge core_clk);
+    #(core_period * 0.4);
+    core_rst_n = 1'b0;
+    #(reset_length);
+    core_rst_n = 1'b1;
+    core_release_edge = edge_count;
+
+    for (int k = 1; k <= READY_EDGE; k++) begin
+      @(posedge core_clk);
+      ready[k - 1] = sol_volt_ready;
+      sol_step_drive <= (k + 1 == strobe_edge);
+      shaft_torque_valid_drive <= (k + 1 == strobe_edge);
+      shaft_torque_machine_drive <= 4'(machine);
+      shaft_torque_drive <= torque;
+    end
+    for (int k = 1; k <= READY_EDGE; k++)
+      if (ready[k - 1] != (k == READY_EDGE))
+        fail($sformatf("sol_volt_ready sampled %0d at edge E%0d after the core reset, expected high first at E%0d",
+                       ready[k - 1], k, READY_EDGE));
+  endtask
+
+  // a machine's first evaluation, on its bank, checked against the case
+  task automatic present_first(input int evaluation, input string what);
+    int          slot;
+    int          machine;
+    logic [63:0] word;
+    machine = int'(field(evaluation, F_MACHINE));
+    if (active_bank_model != int'(field(evaluation, F_BANK)))
+      swap_idle();
+    slot = new_slot(evaluation, machine);
+    @(posedge core_clk);
+    present_slot(slot, edge_count + 8, 1'b0);
+    sol_volt_valid_drive <= 1'b0;
+    drain(what);
+
+    // the Q32.32 speed shows a load torque that the FP32 speed can round away
+    word_read(state_address(16 * machine + 10), word);
+    if (word != record_after(evaluation, 10))
+      fail($sformatf("%s: machine %0d speed word %h, expected %h", what, machine, word, record_after(evaluation, 10)));
+  endtask
+
+  // In the high-speed case machine 1 has zero load torque and machine 0 about
+  // -3 N m. Each is presented once, so its record is still state.hex.
+  task automatic reset_edge_test();
+    int unloaded;
+    int loaded;
+    unloaded = nth_evaluation(1, 0);
+    loaded = nth_evaluation(0, 0);
+    if (unloaded < 0 || loaded < 0 || field(unloaded, F_TLOAD) != 32'd0 || field(loaded, F_TLOAD) == 32'd0) begin
+      fail($sformatf("bench: case %s lacks a first evaluation with zero load torque and one with a load", case_name));
+      return;
+    end
+
+    // E2: both inputs ignored
+    reset_with_inputs(2, 1, TORQUE_IGNORED);
+    reg_expect(REG_STEPS, 32'd0, "strobe at E2, the last edge of the synchronized core reset");
+    present_first(unloaded, "torque update at E2, the last edge of the synchronized core reset");
+
+    // E3: both inputs applied
+    reset_with_inputs(3, 0, field(loaded, F_TLOAD));
+    strobes++;
+    torque_model[0] = field(loaded, F_TLOAD);
+    reg_expect(REG_STEPS, 32'd1, "strobe at E3, the first edge after the synchronized core reset");
+    present_first(loaded, "torque update at E3, the first edge after the synchronized core reset");
+    $display("reset edge: strobe and %h for machine 1 at E2, strobe and %h for machine 0 at E3", TORQUE_IGNORED,
+             field(loaded, F_TLOAD));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Dropped indices, torque index aliasing and the register map
   // --------------------------------------------------------------------------
 
@@ -2320,6 +2635,10 @@ module mme_tb;
       end
       "busy_hold":
         busy_hold_test();
+      "swap_read", "swap_write":
+        swap_access_test(test_name == "swap_write");
+      "reset_edge":
+        reset_edge_test();
       "reset_core", "reset_ctrl", "reset_both": begin
         bit core;
         bit control;
@@ -2416,7 +2735,7 @@ module mme_tb;
   initial begin : watchdog
     #1;
     #(time_limit_ns);
-    fail($sformatf("watchdog: run %s did not finish in %0.0f ns", test_name, time_limit_ns));
+    fail($sformatf("watchdog: run %0s did not finish in %0.0f ns", test_name, time_limit_ns));
     $display("summary: watchdog, %0d errors", errors);
     $display("BENCH FAIL");
     $finish;
