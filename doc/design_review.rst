@@ -197,6 +197,5 @@ Rows 22 to 31 came from a review of specification section 8 (stepping B0)
 against the requirements, before any B0 script was written. Each case was
 then worked against the final database of run r12, the clock tree hooks and
 the sign-off command's documentation, and section 8 was corrected where the
-case held. Rows 24 and 26 held only in part, and row 31 needed no change of
-the plan, since section 3 already corrects the planned size. The rows that
-name run b0 stay open until that run.
+case held. Rows 24 and 26 held only in part. Row 31 leaves the size target
+of section 3 missed, and the miss stands in the pending list of sign-off.
