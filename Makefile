@@ -27,7 +27,7 @@ cases:
 cases-check:
 	rm -rf $(BUILD)/cases && mkdir -p $(BUILD)/cases
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases
-	diff -r --exclude='unit_*' --exclude=scan_broken --exclude=final_checks --exclude=pin_compare $(BUILD)/cases tests/cases
+	diff -r --exclude='unit_*' --exclude=scan_broken --exclude=final_checks --exclude=pin_compare --exclude=floorplan_check $(BUILD)/cases tests/cases
 
 # ----------------------------------------------------------------------------
 # Unit benches and own simulations
