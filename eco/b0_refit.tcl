@@ -48,14 +48,20 @@ puts "b0_refit: die [um [$a0_die xMax]] to [um $die_x1] um wide, core edge [um [
 # ============================================================================
 
 # The design is the one held in A0's final database, with its clock gate
-# clones and repair buffers. The gate count follows from the frozen netlist
-# and the cloning rule: 212 gates and register clones, and a gate of its own
-# for each of the eight lane SRAMs (flow/pre_cts.tcl); the cell count
-# changes with every repair of A0. A0 databases of the flow before the SRAM
-# gates (runs r12 to r21) hold 212; MME_A0_GATES names another count.
-set a0_gate_count [expr {[info exists ::env(MME_A0_GATES)] ? $::env(MME_A0_GATES) : 220}]
-set cells 0
-set gates 0
+# clones and repair buffers. Every clock gate of the database is either a
+# gate of the frozen netlist or a clone of one (name ending _clone<N>),
+# and every gate of the netlist is there. The number of clones follows A0's
+# placement (flow/pre_cts.tcl), and the cell count changes with every repair.
+set netlist [file join $::env(RESULTS_DIR) 1_2_yosys.v]
+if {![file exists $netlist]} {
+    utl::error FLW 9711 "no synthesized netlist $netlist beside the start database"
+}
+set handle [open $netlist]
+set netlist_gates [regexp -all -line {^\s*ICG\S+\s+\S+\s*\($} [read $handle]]
+close $handle
+set cells  0
+set gates  0
+set clones 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
@@ -63,12 +69,17 @@ foreach inst [$block getInsts] {
     }
     incr cells
     if {[string match ICG* [$master getName]]} {
-        incr gates
+        if {[regexp {_clone[0-9]+$} [$inst getName]]} {
+            incr clones
+        } else {
+            incr gates
+        }
     }
 }
-if {$gates != $a0_gate_count} {
-    utl::error FLW 9712 "the start database holds $gates clock gates, A0's final database $a0_gate_count"
+if {$netlist_gates == 0 || $gates != $netlist_gates} {
+    utl::error FLW 9712 "the start database holds $gates clock gates that are not clones, the synthesized netlist $netlist_gates"
 }
+set gates [expr {$gates + $clones}]
 puts "b0_refit: $cells standard cells and $gates clock gates of A0"
 
 # ============================================================================
