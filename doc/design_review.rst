@@ -175,7 +175,7 @@ row  failing case                             severity fix                      
      to a driver that stays at 312.0 um in             slowed paths to the repairs after the tree,
      the next row from 1.0 to 2.5 um.                  at global routing and in b0_eco.
 31   Section 8's counts (7,980 moved cells,   high     The size target is missed and listed.        signoff's placement figure placed_cells
-     5.2% of all) imply about 153,000 cells            Section 3 states the requirement of about    (153,301 in run r12) and its size check
+     5.2% of all) imply about 153,000 cells            Section 3 states the requirement of about    (153,444 in run r31) and its size check
      against the 50,000 instances of the               50,000 instances and the synthesized count   against the locked cells entry of 50,000,
      requirements.                                     against sign-off's 75,000, and section 8     which fails and stands in the pending list
                                                        the routed count against it. No logic is

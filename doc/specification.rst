@@ -268,10 +268,11 @@ complement and wrap.
 The requirements plan about 50,000 instances, and sign-off's size check
 allows 1.5 times that, 75,000 synthesized cells. The design misses this
 target. The first synthesis (run r01) gave 146,980 cells and 19,194 flops at
-``LANES`` = 4, about three times the plan, and the synthesized netlist of
-release 1.0 has 141,242 cells (run r30), 153,175 after routing. The FP32
-units map to many simple ASAP7 cells, and the flops are spread over the
-units, with 4,416 (23%) in the three LU contexts, 4,248 in the four MAC lanes
+``LANES`` = 4, about three times the plan. Of the 141,672 cells of the
+synthesized netlist of commit 52cde5d, sign-off's size check counts 128,423
+(buffers and ties aside), and the routed database holds 153,444 (run r31).
+The FP32 units map to many simple ASAP7 cells, and the flops are spread over
+the units, with 4,416 (23%) in the three LU contexts, 4,248 in the four MAC lanes
 and about 4,600 in the four FMAs and the reciprocal. ``LANES`` = 3 would come
 nearer 50,000 by only about 5%, and at 72 cycles a machine it serves six
 machines a step where the function needs eight, so ``LANES`` keeps its
@@ -684,16 +685,19 @@ within 16.4 ps, run r22, trial e. Routed, this tree gave 329.5 ps at the
 registers and 323.0 ps at the SRAMs at SS, skew 76.1 ps and an SRAM offset
 of 21.4 ps, run r24.)
 
-The core_clk pin lies on the north edge, about 150 um of wire from the
-roots of the register tree and the macro tree near the die's centre. Left
-to the port's driver, that wire put about 90 ps before the first tree
-buffer's output at SS (B0's routed layout, run r27). Where the pin still
-drives that wire after the tree is built, as in B0, a BUFx24 beside the
-pin takes it over; at the tree stage's estimate on B0's placement this
-moved every core_clk sink 17.8 ps earlier at SS, with the same skew (run
-r27, trial t6). In A0 the flow's clock-net repair has already split the
-wire with a buffer 50 um from the pin, and a pin buffer in front of it
-made the routed tree root 7.5 ps later (run r28), so A0 gets none.
+The core_clk pin lies on the north edge at the chain border nearest the
+centre of the lane band (171.228 um), 86 to 95 um (Manhattan) from the
+roots of the register tree and the macro tree (run r31). With the pin at
+99.756 um, up to run r30, the trunk was about 150 um, and left to the
+port's driver it put about 90 ps before the first tree buffer's output at
+SS (B0's routed layout, run r27). Where the pin still drives the trunk
+after the tree is built, a BUFx24 beside the pin takes it over; at the
+tree stage's estimate on B0's placement this moved every core_clk sink
+17.8 ps earlier at SS, with the same skew (run r27, trial t6). Where the
+flow's clock-net repair has already split the trunk with a buffer, a pin
+buffer in front of it made the routed tree root 7.5 ps later (A0, run
+r28), so none is placed there. In run r31 both steppings got the pin
+buffer, and A0's latest register came 12.4 ps earlier than in run r30.
 
 The trunk is routed on M6 and M7, whose resistance per micron is about
 0.6 of M4's and M5's. On M4 and M5 it read 3.03 kohm and 17.1 fF: 26.5
@@ -879,9 +883,9 @@ edge    ports                                  count layer A0                   
 ======= ====================================== ===== ===== =================================== ==========================
 west    sol_*                                  207   M4    x 0.096, y 5.292 to 163.500         unchanged
                                                            at 0.768 um
-north   core_clk, core_rst_n, scan_en,         55    M5    y 168.654, x 10.284 to 206.268      unchanged
+north   core_clk, core_rst_n, scan_en,         55    M5    y 168.654, x 14.412 to 306.540      unchanged
         scan_in[25:0], scan_out[25:0]
-south   probe_valid, probe_data[63:0]          65    M5    y 0.096, x 9.468 to 58.620          unchanged
+south   probe_valid, probe_data[63:0]          65    M5    y 0.096, x 12.972 to 86.700         unchanged
 east    shaft_* (106), ctrl_* (81)             187   M4    x 333.894, y 4.044 to 164.748       x 317.154, y unchanged
                                                            at 0.864 um
 ======= ====================================== ===== ===== =================================== ==========================
@@ -893,11 +897,17 @@ shaft_state_machine, shaft_speed, shaft_angle, ctrl_clk, ctrl_rst_n,
 ctrl_req, ctrl_write, ctrl_addr, ctrl_wdata, ctrl_ack and ctrl_rdata, each
 bus from bit 0. The supply pins are the M9 straps of 8.4.
 
-The database confirms that the eastmost 6% of A0 holds no north or south pin
-and no macro. Counted as 0.06 of the core width, as the floorplan check
-counts it, that strip starts at 312.192 um (313.951 um as 0.06 of the die
-width). The easternmost north pin (scan_out[25]) lies at 206.268 um, the
-easternmost south pin (probe_data[63]) at 58.620 um and the easternmost
+North and south pins are placed at fractions of A0's core width W
+(329.994 um) from the west core edge: the probe pins over 0.03 W to
+0.26 W, each core_clk chain's two pins over the middle of its strip of
+0.02 W to 0.90 W, the ctrl_clk chain's pins at 0.92 W, and core_clk with
+core_rst_n and scan_en at the chain border nearest the centre of the lane
+band (core_clk at 171.228 um). The floorplan check holds them to those
+spans. The eastmost 6% of A0 holds no north or south pin and no macro.
+Counted as 0.06 of the core width, as the floorplan check counts it, that
+strip starts at 312.192 um (313.951 um as 0.06 of the die width). The
+easternmost north pin (scan_out[25]) lies at 306.540 um, the
+easternmost south pin (probe_data[63]) at 86.700 um and the easternmost
 macro edge (the sine table) at 267.753 um. The new core edge (315.252 um) and
 die edge (317.250 um) both fall inside that strip, so the cut reaches no kept
 pin and no macro.
@@ -1049,7 +1059,7 @@ under the 3% limit.
 The tree is taken out and built again on the B0 placement by the hooks and
 settings of 7.3. The SRAM clock pins are held back, gates with too many or
 too widely spread registers are cloned (none in B0, 8.6), the SLVT tree is
-built from the north pin at x = 99.756 um, port registers are moved to the
+built from the north pin at x = 171.228 um, port registers are moved to the
 mean arrival, the SRAM clock buffers are placed and hold is repaired at a
 20 ps margin. The clock pin, the macros and about 95% of the standard cells
 keep their A0 places.

@@ -55,6 +55,7 @@ r29a  r29 tree, A0 from r28     sign-off run     +16.8        0          +1.3   
 r29b  r29 tree, B0 of r28's A0  sign-off run     +21.7        0          +5.1    0        0     21,493
 r30   make signoff, 2d977d7, A0 sign-off run     +16.8        0          +1.3    0        0     21,472
 r30b  make signoff, 2d977d7, B0 sign-off run     +11.3        0          +9.2    0        0     21,497
+r31   make signoff, 52cde5d, A0 sign-off run     +24.0        0          +6.6    0        0     21,481
 ===== ========================= ================ ============ ========== ======= ======== ===== ============
 
 Run r05 is the mutant check of the bench, with no flow run. Run r08's
@@ -110,7 +111,10 @@ sign-off's extracted slacks of A0 and B0) and r30_make_signoff.rst
 steppings: the release run of release 1.0, SIGNOFF PASS for mme and
 mme_b0 with every own script passing; A0's databases are identical to
 r29's A0; the views, pin tables and DRC windows of its layouts; rows r30
-and r30b give sign-off's extracted slacks).
+and r30b give sign-off's extracted slacks) and r31_make_signoff.rst
+(``make signoff`` of commit 52cde5d, the RTL fixes and the new north and
+south pins: A0 whole, SIGNOFF FAIL on one clock pin's slew with the size
+open, then a stop in B0's refit; row r31 gives A0's extracted slacks).
 Run r15's slacks are the ECO stage's own after its repair, on r12's
 extracted parasitics, before the route.
 
@@ -134,4 +138,5 @@ A0 of run r28 after its ECO stage, mme_r29_b0_route.png shows
 stepping B0 of run r29 after its ECO stage, mme_r29_route.png shows A0
 of run r29 after its ECO stage, which is also A0 of run r30 (the same
 database), and mme_r30_b0_route.png shows stepping B0 of run r30 after
-its ECO stage.
+its ECO stage, and mme_r31_route.png shows A0 of run r31 after its ECO
+stage.

@@ -4,20 +4,20 @@ mme,bench_machines_per_step,8
 mme,bench_traffic_end_ns,57261
 mme,bench_traffic_start_ns,50089
 mme,bench_turnaround_cycles,148
-mme,cell_area_um2,21472.3
+mme,cell_area_um2,21481.5
 mme,core_area_um2,54439.1
 mme,die_area_um2,56360.8
 mme,excepted_endpoints,340
 mme,exceptions,14
-mme,hold_slack_ns,0.001291
+mme,hold_slack_ns,0.006647
 mme,max_delays_ns,1.111
 mme,period_ns,1.111
-mme,power_mw,69.6513
-mme,setup_slack_ns,0.016761
+mme,power_mw,69.7629
+mme,setup_slack_ns,0.024046
 mme,step_cycles,432
-mme,synth_cells,141242
-mme,timed_endpoints,82004
-mme,wire_length_um,935616
+mme,synth_cells,141672
+mme,timed_endpoints,81996
+mme,wire_length_um,954555
 mme_b0,bench_machine_cycles,54
 mme_b0,bench_machines_per_step,8
 mme_b0,bench_traffic_end_ns,57261

@@ -8,71 +8,80 @@ machines' currents, torque, speed and angle. It is an ASAP7 block timed at
 900 MHz at the SS corner (0.63 V, 100 C), with ten SRAM macros, hardened flat
 as the level `mme`.
 
-![mme (stepping A0) after detailed routing and the ECO stage, release run r30; the database is identical to run r29's A0, whose picture this is](runs/mme_r29_route.png)
+![mme (stepping A0) after detailed routing and the ECO stage, run r31 (commit 52cde5d)](runs/mme_r31_route.png)
 
 ## Status
 
 This is stepping A0 with stepping B0 built as an ECO of A0's final
-database. **Release 1.0 is declared on run r30**: `make signoff
-FLOW_CORES=15 SIGNOFF_FLAGS=--record` of commit 2d977d7, run whole as one
-command on a clean checkout beside the locked limits with an empty build
-folder, ended with "A0 steps: pass, B0 flow: pass, B0 steps: pass" after
-4 h 56 min 52 s:
+database. **The design is not signed off.** Commit 52cde5d mends two RTL
+faults of release 1.0 (a control bank access that met a swap strobe in
+its decode cycle reached the wrong bank, and a strobe or torque update at
+the last edge of the synchronized core reset took effect), places the
+north and south pins from A0's core width, and takes the locked limits
+with the requirements' planned size of about 50,000 instances. Run r31,
+`make signoff FLOW_CORES=15 SIGNOFF_FLAGS=--record` of that commit on a
+clean checkout beside the locked limits with an empty build folder, built
+and signed A0 and then stopped in B0's refit on a fixed clock gate count
+(fixed in commit 3c2bdbd):
 
-- A0: "SIGNOFF PASS mme: 28 passed", and every own script passed: scan
-  shift through all 26 chains, the four-state reset check and the final
-  checks (core_clk insertion at SS 315.6 ps against 333 ps).
-- B0, refitted from that run's A0: "SIGNOFF PASS mme_b0: 29 passed",
-  and every own script passed: scan shift through all 26 chains, the final
-  checks (core_clk insertion at SS 308.8 ps) and the pin comparison
-  with A0 (14 of 14).
+- A0: "SIGNOFF FAIL mme: 26 passed; failed: clocks; open: size". One
+  register clock pin has 64.6 ps of slew at TT against 60 ps
+  (`u_lu.obs_torque[29]`, 38 um from its leaf buffer), and the size check
+  fails as listed in signoff/pending (128,423 synthesized cells counted
+  against 75,000). Every other check passed, and so did every own script:
+  scan shift through all 26 chains, the four-state reset check and the
+  final checks (core_clk insertion at SS 303.2 ps against 333 ps).
+- B0: no B0 of commit 52cde5d has been signed off. `make b0` of commit
+  3c2bdbd on r31's A0 database had not ended at this commit.
 
-The hand-off views of both steppings were built from run r30's final
-databases (`make views STEPPING=a0` and `STEPPING=b0`), and the
-integration notes give their figures. The RTL is frozen at commit 50fcc77,
-and the A0 outline of 330 x 165 um (die 333.99 x 168.75 um, 56,361 um2) is
-fixed in flow/config.mk (specification, section 7.1). Every figure below
-is from run r30 (commit 2d977d7) unless its row names another source.
+Release 1.0 (run r30, commit 2d977d7) was signed off against the earlier
+limits, with the RTL faults above; its figures are in
+runs/r30_make_signoff.rst. The size target cannot be met without removing
+logic, so no layout of this design can give SIGNOFF PASS against the
+locked limits; the best result is SIGNOFF OPEN with the size as its only
+open item. The RTL is frozen at commit 52cde5d, and the A0 outline of
+330 x 165 um (die 333.99 x 168.75 um, 56,361 um2) is fixed in
+flow/config.mk (specification, section 7.1). Every figure below is from
+run r31 unless its row names another source. Commits after 52cde5d change
+the B0 refit's gate check (3c2bdbd), the bench (three extra runs), the
+floorplan check, CI's case list and documents; none of them changes A0's
+flow.
 
-Open items that do not hold the release are listed under "Closed and
-open": hold at FF in A0 is +1.3 ps, positive but under the +8 ps margin
-that the project keeps (B0: +9.2 ps), and part of each die's DRC windows
-has not been checked.
+Stepping A0, run r31 (commit 52cde5d), against run r30 (release 1.0):
 
-Stepping A0, run r30:
+| target | limit | r31 | r30 |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL mme: 26 passed; failed: clocks; open: size (recorded) | SIGNOFF PASS mme: 28 passed, against `cells = 282000` |
+| core clock setup at SS, extracted (sign-off) | 0 ps | +24.0 ps, TNS 0 (before the ECO stage: -24.9 ps); TT +124.4 ps, FF +158.6 ps | +16.8 ps |
+| hold at SS and FF, extracted (sign-off) | 0 ps | +30.9 ps at SS, +6.6 ps at FF | +26.9 ps, +1.3 ps |
+| shift mode setup at SS (sign-off) | 0 ps | +700.5 ps | +750.3 ps |
+| clock-pin slew at TT (sign-off) | 60 ps | **64.6 ps, missed** on one pin of 19,948 | 34.8 ps |
+| routing and DRC (sign-off) | 0 | 0 router violations; 0 DRC violations on the 116 of 578 windows that the deck ran | the same |
+| LVS (sign-off) | pass | pass (metal and vias traced to the cells' pins; the kit has no device-level deck) | pass |
+| equivalence, RTL comparison, gate-level runs (sign-off) | pass | pass; 24 of 24 gate-level runs | pass |
+| slew, capacitance, fanout (sign-off) | Liberty and SDC limits | pass | pass |
+| scan port buffers, port budgets (sign-off) | a buffer on each port; the locked budgets | pass; core_clk port register skew 39.2 ps at SS | pass; 28.7 ps |
+| power (sign-off) | computed | 69.76 mW at TT on the bench workload (clock 13.74 mW) | 69.65 mW |
+| static IR drop (sign-off) | 3% per rail | 1.62% (VSS), 1.36% (VDD) | 1.60%, 1.41% |
+| die area (sign-off goal) | at most 56,361 um2 | 56,360.8 um2 | the same |
+| global-route overflow | 0 | 0 | 0 |
+| cycles per machine x machines per step | at most 432 | 54 x 8 = 432 (bench workload) | the same |
+| machines per step | at least 6 | 8 (bench workload) | the same |
+| turnaround | at most 160 cycles | 148 cycles, worst of 32 (bench workload) | the same |
+| utilization (cells, taps, macros over the core) | 51 +- 1% | 51.5% routed (own check) | 51.5% |
+| SLVT share of cells | at most 35% | 6.7% routed (own check) | 6.6% |
+| instances (sign-off size check) | about 50,000 planned; at most 75,000 synthesized cells, buffers and ties aside | **missed**: 128,423 counted (141,672 synthesized in all), 153,444 after routing; listed in signoff/pending | 141,242 synthesized, 153,175 routed |
+| scan chains | at most 800 flops each | 26 chains, all 26 shift through on the final database | the same |
+| RTL coverage (sign-off) | 90% of lines and branches | 100% of lines, 99.8% of branches after four exclusions | the same |
+| mutants (sign-off) | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | the same |
+| core_clk insertion delay (own check) | at most 333 ps | 303.2 ps at SS (225.4/258.0 min/mean), 204.0 ps at FF; SRAMs up to 278.5 ps at SS | 315.6 ps |
+| core_clk skew (own check) | at most 111 ps | 77.9 ps at SS, 53.7 ps at FF | 90.2 ps |
+| SRAM clock from the register mean (own check) | at most 55.5 ps | 20.6 ps at SS, 18.9 ps at FF | 20.5 ps |
+| detailed route memory | fits 47 GB without swap | 39.7 GB peak in the router | 39.2 GB |
 
-| target | limit | measured |
-|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS mme: 28 passed (recorded) |
-| core clock setup at SS, extracted (sign-off) | 0 ps | +16.8 ps, TNS 0 (before the ECO stage: -16.8 ps); TT +116.4 ps, FF +153.4 ps |
-| hold at SS and FF, extracted (sign-off) | 0 ps | +26.9 ps at SS, +1.3 ps at FF |
-| shift mode setup at SS (sign-off) | 0 ps | +750.3 ps |
-| routing and DRC (sign-off) | 0 | 0 router violations; 0 DRC violations on the 116 of 578 windows that the deck ran, and on 292 of 578 with three seeds (runs/r30_make_signoff.rst) |
-| LVS (sign-off) | pass | pass (metal and vias traced to the cells' pins; the kit has no device-level deck) |
-| equivalence, RTL comparison, gate-level runs (sign-off) | pass | pass; 24 of 24 gate-level runs |
-| slew, capacitance, fanout (sign-off) | Liberty and SDC limits | pass |
-| clock-pin slew at TT (sign-off) | 60 ps | pass, largest 34.8 ps |
-| scan port buffers, port budgets (sign-off) | a buffer on each port; the locked budgets | pass; core_clk port register skew 28.7 ps at SS |
-| power (sign-off) | computed | 69.65 mW at TT on the bench workload (clock 13.66 mW) |
-| static IR drop (sign-off) | 3% per rail | 1.60% (VSS), 1.41% (VDD) |
-| die area (sign-off goal) | at most 56,361 um2 | 56,360.8 um2 |
-| global-route overflow | 0 | 0 |
-| cycles per machine x machines per step | at most 432 | 54 x 8 = 432 (bench workload) |
-| machines per step | at least 6 | 8 (bench workload) |
-| turnaround | at most 160 cycles | 148 cycles, worst of 32 (bench workload) |
-| utilization (cells, taps, macros over the core) | 51 +- 1% | 51.5% routed (own check) |
-| SLVT share of cells | at most 35% | 6.6% routed (own check) |
-| cells | planned 141,000 (ceiling 282,000) | 141,242 synthesized, 153,175 after routing |
-| scan chains | at most 800 flops each | 26 chains, all 26 shift through on the final database |
-| RTL coverage (sign-off) | 90% of lines and branches | 100% of lines, 99.8% of branches after four exclusions |
-| mutants (sign-off) | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 |
-| core_clk insertion delay (own check) | at most 333 ps | 315.6 ps at SS (225.5/268.2 min/mean), 209.2 ps at FF; SRAMs up to 275.5 ps at SS |
-| core_clk skew (own check) | at most 111 ps | 90.2 ps at SS, 64.4 ps at FF |
-| SRAM clock from the register mean (own check) | at most 55.5 ps | 20.5 ps at SS, 15.1 ps at FF |
-| detailed route memory | fits 47 GB without swap | 39.2 GB peak |
-
-Stepping B0, run r30 (refitted from run r30's A0), against run r29 (the
-same tree refitted from r28's A0, not a release run):
+Stepping B0 of release 1.0, run r30 (commit 2d977d7, the RTL before
+52cde5d, refitted from run r30's A0), against run r29 (the same tree
+refitted from r28's A0, not a release run):
 
 | target | limit | r30 | r29 |
 |---|---|---|---|
@@ -99,10 +108,22 @@ Closed at this commit:
 - bit-accurate reference model with its self-tests and generated cases
   (model/, tests/cases/); two self-tests are listed expected misses for the
   angle's resolution (review row 18, RTL frozen)
-- full-size RTL of every unit (rtl/), frozen, and unit benches (tests/unit/)
-- self-checking top-level bench: all twelve runs and the extra run
-  `busy_hold` pass on the RTL (tb/); coverage and mutants pass their bars,
-  and every mutant survivor is answered (runs/r13_mutants.rst)
+- full-size RTL of every unit (rtl/), frozen at commit 52cde5d, and unit
+  benches (tests/unit/); the swap deferred in the cycle in which a control
+  bank access is granted, and `sol_step` and `shaft_torque_valid` cleared
+  at the edges of the synchronized core reset (52cde5d)
+- the interface specification's statements on the core reset outputs,
+  the contexts and stamp stage, the spacing, `sol_step`, the registers,
+  the bank of a held machine and cycle counting, and the specification's
+  ECO margins (commit 782d0a4)
+- self-checking top-level bench: all twelve runs and the extra runs
+  `busy_hold`, `swap_read`, `swap_write` and `reset_edge` pass on the RTL
+  (tb/); coverage and mutants pass their bars, and every mutant survivor is
+  answered (runs/r13_mutants.rst). `swap_read` and `swap_write` sweep a
+  swap strobe across a control access to a shadow bank word, and
+  `reset_edge` gives a strobe and a torque update at the last edge of the
+  synchronized core reset; all three fail on release 1.0's RTL (commit
+  2d977d7) and pass on commit 52cde5d (`make tb-tests`, Icarus)
 - constraints for the `func` and `shift` modes (constraints/), with the
   scan ports' func budget of half the chain's clock
 - ORFS flow to GDS with the project's floorplan, pins, power grid, scan swap
@@ -110,29 +131,37 @@ Closed at this commit:
   SRAM clock buffers, scan enable tree, scan port buffers), port register
   balancing and repair hooks (flow/)
 - the timing ECO stage on the routed database (`make eco`, flow/eco.tcl):
-  its swap mode mends setup on the routed layout to a 15 ps margin (r30:
-  A0 -16.8 to +16.8 ps, 91 swaps; B0 +7.8 to +15.3 ps, 41 swaps)
+  its swap mode mends setup on the routed layout to a 15 ps margin (r31:
+  A0 -24.9 to +15.3 ps, 699 swaps)
 - release 1.0: `make signoff` of both steppings run whole as one command
   from a clean checkout of commit 2d977d7 (run r30, 4 h 56 min 52 s at 15
-  cores, peak 40.2 GB, no swap), with SIGNOFF PASS for mme and mme_b0 and
-  every own script passing in both steppings
-- the core_clk insertion limit of 333 ps at SS in both steppings (r30: A0
+  cores, peak 40.2 GB, no swap), with SIGNOFF PASS for mme and mme_b0
+  against the earlier limits (`cells = 282000`), on the RTL with the two
+  faults that 52cde5d mends
+- north and south pins at fractions of A0's core width, the clock at the
+  chain border nearest the centre of the lane band (core_clk at 171.228
+  um), held by the floorplan check's `pin_spans` (commits 52cde5d and
+  74f76b5)
+- the core_clk insertion limit of 333 ps at SS (r31: A0 303.2 ps; r30: A0
   315.6 ps, B0 308.8 ps), with BUFx16f tree levels and the trunk on M6 and
-  M7 (commit 9e9d026, run r29); r28's release run had missed it in both
+  M7 (commit 9e9d026, run r29)
 - stepping B0's plan (specification section 8), its refit from A0's
   database by least squared movement (eco/), its route, finish, ECO and
-  sign-off configuration, and the pin comparison with A0 (r30: 14 of 14)
-- hand-off views of both steppings from r30's final databases (`make views
-  STEPPING=a0` and `STEPPING=b0`, exit status 0; integration notes,
-  sections 2.6 and 5.1), pin tables with coordinates (`make pin-tables`,
-  doc/pins_*.csv, from r30; rows identical to the earlier tables)
+  sign-off configuration, and the pin comparison with A0 (r30: 14 of 14);
+  the refit's check of the start database's clock gates against the
+  synthesized netlist (commit 3c2bdbd)
+- hand-off views: A0 from r31's final database (`make views STEPPING=a0`,
+  exit status 0; integration notes, section 2.6), B0 from release 1.0's
+  (run r30; section 5.1); pin tables with coordinates (doc/pins_a0.csv
+  from r31, whose north and south rows moved with 52cde5d; doc/pins_b0.csv
+  from r30)
 - the detailed router's memory: the M1-M2 rail vias of the grid held 13 GB
   of it (run r25); at one cut every 0.54 um each route peaks at about
   39.2 GB without swap (run r30)
-- clock-pin slew at TT (r30: A0 34.8 ps, B0 34.0 ps, limit 60 ps)
-- CI in about 13 to 17 minutes (run r16; `make ci` on a clean clone of
-  commit 8acd4c5 with an empty HOME: 8 passed, 0 failed, 12 min 54 s;
-  the commit that follows changes this README only)
+- CI in about 13 to 17 minutes (run r16; `make ci` on a clean clone of commit 905d4b9 with an empty
+  HOME: 7 passed and `cases-check` failed on the new
+  tests/cases/floorplan_check folder, which 2d4813d leaves out of its
+  comparison; 14 min 51 s)
 - own checks: four-state reset simulation, scan shift through every chain,
   utilization against the stepping's target, SLVT share and clock figures,
   floorplan and scan check, and the pin comparison between the steppings
@@ -141,25 +170,38 @@ Closed at this commit:
   post_cts.tcl took tree buffers out behind the resizer's back; it now
   uses the resizer's buffer removal (commit 321585f)
 
-Open, with the reasons in runs/ (no sign-off item is pending):
+Open, with the reasons in runs/ and the pending items in signoff/pending:
 
-- hold at FF in A0 is +1.3 ps (r30: register to lane 0 bank 1 SRAM
-  `addr_in[3]`), positive and under the +8.0 ps margin that the project
-  keeps; B0 has +9.2 ps in r30. Not mended; a threshold-voltage swap for
-  hold in the ECO stage is an idea, not built
-- B0's setup at SS is +11.3 ps at sign-off on an input path
-  (`sol_stamp_ready`), less than the ECO stage's own 15.3 ps
+- the requirements' size of about 50,000 instances is missed in both
+  steppings: sign-off's size check counts 128,423 synthesized cells
+  against the 75,000 that it allows (`mme:size` and `mme_b0:size`
+  pending; specification, section 3). No logic is removed to meet it, so
+  no run of this design can end in SIGNOFF PASS
+- A0's clock-pin slew at TT: 64.6 ps against 60 ps on
+  `u_lu.obs_torque[29]`, a register that the tree builder put in a leaf
+  38 um from its buffer (r31, runs/r31_make_signoff.rst section 2). Not
+  mended; the ECO stage's default mode changes no wire
+- no `make signoff` of the present commits has run whole: r31's ran A0
+  whole and stopped in B0's refit (fixed in 3c2bdbd), and B0 was built
+  from r31's A0 with `make b0` and `make b0-steps`
+- hold at FF in A0 is +6.6 ps (r31: register to lane 1 bank 1 SRAM
+  `addr_in[1]`), positive and under the +8.0 ps margin that the project
+  keeps. Not mended; a threshold-voltage swap for hold in the ECO stage
+  is an idea, not built
+- B0 of the present RTL has no sign-off result (see Status)
 - the ECO stage's routed mode (`ECO_ROUTE=1`) passes its DRT-1231 stop on
   retry but has not converged (run r15: 4,292 router violations in its third
   pass when it was stopped); not retried since
-- DRC windows on r30's layouts: A0 292 of 578 and B0 283 of 544
-  (sign-off's draw and seeds, runs/r30_make_signoff.rst section 4), all
-  with 0 violations; the other windows have not been checked
-- the latest core_clk registers sit under the lane and trig gate clones of
-  142 to 144 registers, whose ICGx5 drives its leaf buffers with about
-  110 ps of slew at SS (r29); A0's skew at SS is 90.2 ps against 111 ps.
-  Cloning at 75 registers (trial t5 of r29) left three gates 17 to 32 ps
-  late at their clock pins (cause not traced) and was not adopted
+- DRC windows: sign-off's draw covers 116 of A0's 578 windows in r31, all
+  with 0 violations; r30's layouts were clean on 292 of 578 (A0) and 283
+  of 544 (B0) with seeds. The other windows have not been checked, and no
+  seed was drawn on r31's layouts
+- the latest core_clk registers of r29 and r30 sat under the lane and trig
+  gate clones of 142 to 144 registers, whose ICGx5 drives its leaf buffers
+  with about 110 ps of slew at SS (r29); r31's A0 skew at SS is 77.9 ps
+  against 111 ps. Cloning at 75 registers (trial t5 of r29) left three
+  gates 17 to 32 ps late at their clock pins (cause not traced) and was
+  not adopted
 
 ## Running
 
@@ -184,7 +226,9 @@ step's log is printed in order at the end, before a line `N passed, M
 failed`. It took 16 min 52 s in run r16.
 
 The project's own checks were each seen to fail on a bad input: the floorplan
-check on a placement with one bank turned by 90 degrees (six failures), the
+check on a placement with one bank turned by 90 degrees (six failures) and,
+for its pin spans, on CI's placement with release 1.0's north and south pins
+(`make floorplan-check-bad`: 57 of 120 pins outside their spans), the
 four-state reset check on a copy of the RTL without the reset of `ctrl_ack`,
 and every unit bench on an expected file with one bit flipped (the unit
 scripts repeat that run every time).
@@ -205,7 +249,9 @@ final database), then B0's steps (`make b0-steps`: `signoff run
 signoff/mme_b0.toml` in the background, with the scan shift and final
 checks of B0 and the pin comparison beside it). Logs of the parallel
 parts go to build/release/. It ran whole in run r28 (5 h 54.5 min at 15
-cores) and in the release run r30 (4 h 56 min 52 s at 15 cores).
+cores) and in the release run r30 (4 h 56 min 52 s at 15 cores). In run
+r31 (commit 52cde5d) it ran A0 whole and stopped in B0's refit after 3 h
+10 min 45 s.
 
 The own checks that need a layout were each seen to fail on a bad input:
 `make scan-shift-broken` on a netlist with one link of chain 7 cut (it
@@ -221,6 +267,10 @@ cells in by least squared movement, and `make b0-cts b0-grt b0-route
 b0-finish b0-eco` (or `make b0`) runs A0's flow and ECO stage on it, with
 the settings of eco/b0.mk. `make pin-compare` holds the kept pins to A0's
 coordinates. signoff/mme_b0.toml is B0's sign-off configuration.
+
+`make tb-tests` runs the extra bench runs `swap_read`, `swap_write` and
+`reset_edge` with Icarus (`TB_RTL=DIR` for another copy of the RTL); the
+sign-off command runs them with coverage and mutants.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route` (the timing-driven flow in build/flow, flow variant
