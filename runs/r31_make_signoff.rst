@@ -119,6 +119,18 @@ It is the failure of run r17 (a leaf register 43 um from its driver, 67.5
 ps at TT). Other registers sit farther from their leaf drivers (the port
 registers of ``u_shaft.shaft_speed`` 51 to 60 um, moved there by the port
 register balancing) and pass, so distance alone does not predict the miss.
+Two tree-stage trials on this run's A0 placement (no routing) looked for
+the cause:
+
+- the tree stage without its post-tree hook (flow/post_cts.tcl): the
+  register is again on ``clknet_leaf_81``, 37 um from its buffer, so the
+  builder's sink clustering put it there, not the padding removal or the
+  port register balancing;
+- the same with ``-sink_clustering_max_diameter 25``: the register moves
+  to a leaf 19 um away, but 106 registers stay more than 30 um from their
+  leaf buffers (108 without it), most of them below clock gates, whose
+  slew is known only after routing. Not adopted.
+
 It was not mended: the ECO stage changes no wire in its default mode, and
 its routed mode was not tried on this database.
 
