@@ -799,7 +799,9 @@ BUFx16f tree levels and the trunk on M6 and M7 of 7.3, B0 refitted from
 r28's A0 met it with 24.1 ps to spare (308.9 ps, run r29), and A0 from
 r28's placement with 17.4 ps to spare (315.6 ps, run r29). The release
 run r30 (commit 2d977d7, both steppings from a clean checkout) met it in
-A0 at 315.6 ps and in B0 at 308.8 ps. A miss would stay listed in
+A0 at 315.6 ps and in B0 at 308.8 ps, and run r31 (commit 52cde5d, with
+the clock pin at the centre of the lanes) in A0 at 303.2 ps; r31 has no
+B0 result. A miss would stay listed in
 signoff/pending with its figure, and the stepping that shows it would not
 be signed off.
 

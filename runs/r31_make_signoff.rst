@@ -155,7 +155,21 @@ With the clock pin near the centre of the lanes, the latest register came
 3 Stepping B0
 =============
 
-B0's build from this run's A0 had not ended when this record was written.
+``make b0 FLOW_CORES=15`` of commit 3c2bdbd, on this run's A0 database in
+the same build folder, started after the refit stop, beside A0's sign-off
+steps. The refit passed its new gate check ("153444 standard cells and 216
+clock gates of A0"), moved 7,600 cells (5.6%, largest 16.74 um) and left a
+clean placement at 49.7%, and the floorplan check, with ``pin_spans``,
+passed on it. The tree stage put the BUFx24 beside the core_clk pin and
+ended at -67.6 ps of setup slack at its estimate (A0: +1.6 ps). Global
+routing ended with 0 overflow, and its repair began at -821.3 ps in lane
+3 (``lane[3].u_lane.m1_carry[48]``) and ended at +0.9 ps after 469 s; its
+incremental route then turned off the non-default rule of
+``lane[3].u_lane.lane_clk_clone5`` to reduce congestion. The B0 stages
+took longer than r30's (global route over 40 min against 13.5 min), and
+B0's detailed route, ECO stage and sign-off could not end before these
+documents were committed, so r31 has no B0 result. The lane 3 miss at the
+start of the repair has not been traced.
 
 4 Pins
 ======

@@ -32,7 +32,8 @@ and signed A0 and then stopped in B0's refit on a fixed clock gate count
   scan shift through all 26 chains, the four-state reset check and the
   final checks (core_clk insertion at SS 303.2 ps against 333 ps).
 - B0: no B0 of commit 52cde5d has been signed off. `make b0` of commit
-  3c2bdbd on r31's A0 database had not ended at this commit.
+  3c2bdbd on r31's A0 database was still routing when this commit was
+  made, so it has no result (runs/r31_make_signoff.rst, section 3).
 
 Release 1.0 (run r30, commit 2d977d7) was signed off against the earlier
 limits, with the RTL faults above; its figures are in
