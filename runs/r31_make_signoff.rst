@@ -171,6 +171,12 @@ B0's detailed route, ECO stage and sign-off could not end before these
 documents were committed, so r31 has no B0 result. The lane 3 miss at the
 start of the repair has not been traced.
 
+The refit's new gate check was seen to fail once on a bad input: with a
+copy of A0's synthesized netlist that holds one clock gate more, the refit
+of r31's A0 database stopped at once::
+
+  [ERROR FLW-9712] the start database holds 133 clock gates that are not clones, the synthesized netlist 134
+
 4 Pins
 ======
 

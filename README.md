@@ -258,8 +258,10 @@ The own checks that need a layout were each seen to fail on a bad input:
 `make scan-shift-broken` on a netlist with one link of chain 7 cut (it
 names chain 7), `make final-checks-bad` on a database with every cell in
 SLVT and a slow clock buffer on the state store's leaf, the utilization
-check against a target away from the measured value, and `make
-pin-compare-bad` on a copy of the B0 placement with one west pin moved.
+check against a target away from the measured value, `make
+pin-compare-bad` on a copy of the B0 placement with one west pin moved, and
+B0's refit on a synthesized netlist with one clock gate more than A0's
+database holds (run r31).
 
 Stepping B0 is built as an ECO on A0's final database: `make b0-refit`
 (eco/b0_refit.tcl) takes out fill, tree, hold buffers and wiring, cuts the
