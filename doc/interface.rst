@@ -314,13 +314,13 @@ synchronized copy is active. A voltage transfer in those cycles is dropped
 with the machines in flight. While ``core_rst_n`` or its synchronized copy is
 active, shaft torque updates and step strobes are ignored.
 ``sol_volt_ready`` is first sampled high at the fourth rising edge of
-``core_clk`` after ``core_rst_n`` is released. While either reset is active
-``ctrl_ack`` is low, and it falls within three ``ctrl_clk`` edges of either
-reset being asserted. A request raised
-during a reset or in the first cycle after it is performed once. A SWAP write
-cut off by a reset is performed again when the request is repeated, which
-requests one more swap; hosts should read SWAP before repeating it. The minimum length of each reset is 8
-``ctrl_clk`` periods (specification 5.2).
+``core_clk`` after ``core_rst_n`` is released. ``ctrl_ack`` falls within
+three ``ctrl_clk`` edges of either reset being asserted and stays low while
+either synchronized reset is active. A request raised during a reset or in
+the first cycle after it is performed once. A SWAP write cut off by a reset
+is performed again when the request is repeated, which requests one more
+swap, so hosts should read SWAP before repeating it. The minimum length of
+each reset is 8 ``ctrl_clk`` periods (specification 5.2).
 
 10 Shared resources and order
 =============================
