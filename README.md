@@ -159,10 +159,9 @@ Closed at this commit:
 - the detailed router's memory: the M1-M2 rail vias of the grid held 13 GB
   of it (run r25); at one cut every 0.54 um each route peaks at about
   39.2 GB without swap (run r30)
-- CI in about 13 to 17 minutes (run r16; `make ci` on a clean clone of commit 905d4b9 with an empty
-  HOME: 7 passed and `cases-check` failed on the new
-  tests/cases/floorplan_check folder, which 2d4813d leaves out of its
-  comparison; 14 min 51 s)
+- CI in about 13 to 17 minutes (run r16; `make ci` on a clean clone of
+  commit e915b02 with an empty HOME: 8 passed, 0 failed, 15 min 04 s,
+  beside B0's flow; the commits after it change documents and runs/ only)
 - own checks: four-state reset simulation, scan shift through every chain,
   utilization against the stepping's target, SLVT share and clock figures,
   floorplan and scan check, and the pin comparison between the steppings
