@@ -98,7 +98,7 @@ clock-pin slew at TT                   64.6 ps, one pin over 60 ps (34.8)
 core_clk port skew at SS               39.2 ps, limit 55.6 ps (28.7)
 power at TT, bench workload            69.76 mW, clock 13.74 mW (69.65, 13.66)
 static IR drop                         1.36% VDD, 1.62% VSS of 3% per rail (1.41%, 1.60%)
-DRC                                    0 on 116 of 578 windows, 69,332 stock markers
+DRC                                    0 on 116 of 578 windows, 69,332 stock markers; 0 on 302 of 578 with seeds 1 to 3
 router violations, LVS, equivalence    0, pass, pass; 24 of 24 gate-level runs
 cells                                  141,672 synthesized (128,423 counted by the size check), 153,444 placed
 utilization, SLVT share (own check)    51.5%, 6.7% (10,341 of 153,444 cells)
@@ -109,6 +109,12 @@ The worst setup path at SS is ``u_asm.read_slot[2]`` to
 ``u_asm.pair_sum[51]``. The worst hold path at FF is
 ``lane[1].u_lane.pin_addr[1][1]`` to lane 1 bank 1 SRAM ``addr_in[1]`` at
 +6.6 ps, under the +8 ps margin that the project keeps.
+
+After the run, ``signoff run signoff/mme.toml --only drc --seed N`` with
+N = 1, 2 and 3 on A0's final database passed each (0 violations). Counted
+by the centres of their windows on the deck's grid of 34 x 17 windows,
+sign-off's draw and the three seeds cover 302 of the 578 windows (116, 83,
+60 and 43 new). The others have not been checked.
 
 The clock-pin slew miss is one register. ``clknet_leaf_81_core_clk_regs``
 is driven by a BUFx16f at (135, 78) um and has 21 sinks: 20 of them lie
@@ -165,10 +171,11 @@ ended at -67.6 ps of setup slack at its estimate (A0: +1.6 ps). Global
 routing ended with 0 overflow, and its repair began at -821.3 ps in lane
 3 (``lane[3].u_lane.m1_carry[48]``) and ended at +0.9 ps after 469 s; its
 incremental route then turned off the non-default rule of
-``lane[3].u_lane.lane_clk_clone5`` to reduce congestion. The B0 stages
-took longer than r30's (global route over 40 min against 13.5 min), and
-B0's detailed route, ECO stage and sign-off could not end before these
-documents were committed, so r31 has no B0 result. The lane 3 miss at the
+``lane[3].u_lane.lane_clk_clone5`` to reduce congestion. B0's global
+route stage had run for 82 min (r30: 13.5 min), 48 of them in that
+incremental route, when these documents were committed. Its detailed
+route, ECO stage and sign-off could not end in time, so r31 has no B0
+result. The lane 3 miss at the
 start of the repair has not been traced.
 
 The refit's new gate check was seen to fail once on a bad input: with a

@@ -57,7 +57,7 @@ Stepping A0, run r31 (commit 52cde5d), against run r30 (release 1.0):
 | hold at SS and FF, extracted (sign-off) | 0 ps | +30.9 ps at SS, +6.6 ps at FF | +26.9 ps, +1.3 ps |
 | shift mode setup at SS (sign-off) | 0 ps | +700.5 ps | +750.3 ps |
 | clock-pin slew at TT (sign-off) | 60 ps | **64.6 ps, missed** on one pin of 19,948 | 34.8 ps |
-| routing and DRC (sign-off) | 0 | 0 router violations; 0 DRC violations on the 116 of 578 windows that the deck ran | the same |
+| routing and DRC (sign-off) | 0 | 0 router violations; 0 DRC violations on the 116 of 578 windows that the deck ran, and on 302 of 578 with three seeds | the same, 292 of 578 with seeds |
 | LVS (sign-off) | pass | pass (metal and vias traced to the cells' pins; the kit has no device-level deck) | pass |
 | equivalence, RTL comparison, gate-level runs (sign-off) | pass | pass; 24 of 24 gate-level runs | pass |
 | slew, capacitance, fanout (sign-off) | Liberty and SDC limits | pass | pass |
@@ -192,10 +192,9 @@ Open, with the reasons in runs/ and the pending items in signoff/pending:
 - the ECO stage's routed mode (`ECO_ROUTE=1`) passes its DRT-1231 stop on
   retry but has not converged (run r15: 4,292 router violations in its third
   pass when it was stopped); not retried since
-- DRC windows: sign-off's draw covers 116 of A0's 578 windows in r31, all
-  with 0 violations; r30's layouts were clean on 292 of 578 (A0) and 283
-  of 544 (B0) with seeds. The other windows have not been checked, and no
-  seed was drawn on r31's layouts
+- DRC windows: r31's A0 is clean on 302 of its 578 windows (sign-off's
+  draw and seeds 1 to 3), r30's layouts on 292 of 578 (A0) and 283 of 544
+  (B0). The other windows have not been checked
 - the latest core_clk registers of r29 and r30 sat under the lane and trig
   gate clones of 142 to 144 registers, whose ICGx5 drives its leaf buffers
   with about 110 ps of slew at SS (r29); r31's A0 skew at SS is 77.9 ps
