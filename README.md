@@ -182,13 +182,15 @@ Open, with the reasons in runs/ and the pending items in signoff/pending:
   38 um from its buffer (r31, runs/r31_make_signoff.rst section 2). Not
   mended; the ECO stage's default mode changes no wire
 - no `make signoff` of the present commits has run whole: r31's ran A0
-  whole and stopped in B0's refit (fixed in 3c2bdbd), and B0 was built
-  from r31's A0 with `make b0` and `make b0-steps`
+  whole and stopped in B0's refit (fixed in 3c2bdbd), and `make b0` of
+  3c2bdbd on r31's A0 had not ended when this was committed, so B0 of the
+  present RTL has no sign-off result. Its global route began its repair at
+  -821 ps in lane 3 and its incremental route then ran for over 48 min
+  (not traced)
 - hold at FF in A0 is +6.6 ps (r31: register to lane 1 bank 1 SRAM
   `addr_in[1]`), positive and under the +8.0 ps margin that the project
   keeps. Not mended; a threshold-voltage swap for hold in the ECO stage
   is an idea, not built
-- B0 of the present RTL has no sign-off result (see Status)
 - the ECO stage's routed mode (`ECO_ROUTE=1`) passes its DRT-1231 stop on
   retry but has not converged (run r15: 4,292 router violations in its third
   pass when it was stopped); not retried since
