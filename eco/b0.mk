@@ -16,6 +16,12 @@ include $(dir $(lastword $(MAKEFILE_LIST)))/../flow/config.mk
 # floorplan check count them from A0's core width.
 export MME_BAND_REFERENCE_WIDTH = 329.994
 
+# The refit presses each row's span east of the lane band's west edge
+# (0.28 of A0's core width from the core's west edge) evenly into the
+# shorter row, so that the cut strip's cells spread over the lane and east
+# bands (eco/b0_refit.tcl).
+export MME_REFIT_SPREAD_FROM = 94.4
+
 # Utilization window of the placed database and target of the routed one.
 # The refit keeps A0's repair and hold cells and leaves out only the tree.
 export MME_UTIL_MIN       = 43

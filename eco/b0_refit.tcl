@@ -465,23 +465,45 @@ pdngen
 # ============================================================================
 
 # Each cut row is solved alone, with its cells in A0's order and at least
-# squared movement from their A0 places (row_solver.tcl). A row whose cells
+# squared movement from their targets (row_solver.tcl). A row whose cells
 # do not fit between its taps stops the step.
+#
+# A cell's target is its A0 place with the row's span east of
+# MME_REFIT_SPREAD_FROM (or of the row's west end, beside a macro, if that
+# lies further east) pressed evenly into the shorter row. With A0's places
+# as the targets (runs up to r31), every cell of the cut strip went into the
+# few um beside the new edge: on r31's B0 the middle strip's cells east of
+# 290 um filled 65 to 75% of the area against 55% elsewhere, the global
+# router needed 12 extra passes, lane 3's wires took detours (setup -443 ps
+# at the global route estimate) and the incremental routes after repair
+# did not end. Pressed over the lane and east bands, the middle strip
+# becomes about 8% denser everywhere instead.
+set spread_x [to_dbu $::env(MME_REFIT_SPREAD_FROM)]
 set moved_names  [dict create]
+set a0_sites     [dict create]
 set spilled_rows {}
 set crossed 0
 set row_cost 0.0
 dict for {y row} $cut_rows {
     lassign $row old_row name site x0
+    set start [expr {max($x0, $spread_x)}]
+    set scale [expr {double($core_x1 - $start) / ($a0_core_x1 - $start)}]
     set cells {}
     if {[dict exists $row_cells $y]} {
         foreach inst [dict get $row_cells $y] {
-            set offset [expr {[lindex [$inst getLocation] 0] - $x0}]
+            set a0_x   [lindex [$inst getLocation] 0]
+            set offset [expr {$a0_x - $x0}]
             set width  [[$inst getMaster] getWidth]
             if {$offset % $site_width || $width % $site_width} {
                 utl::error FLW 9711 "[$inst getName] is off the site grid"
             }
-            lappend cells [list [$inst getName] [expr {$offset / $site_width}] [expr {$width / $site_width}]]
+            if {$a0_x > $start} {
+                set target_x [expr {$start + ($a0_x - $start) * $scale}]
+            } else {
+                set target_x $a0_x
+            }
+            dict set a0_sites [$inst getName] [expr {$offset / $site_width}]
+            lappend cells [list [$inst getName] [expr {round(($target_x - $x0) / double($site_width))}] [expr {$width / $site_width}]]
         }
     }
     set cells [lsort -integer -index 1 $cells]
@@ -518,12 +540,13 @@ dict for {y row} $cut_rows {
         lassign $cell name target width
         set inst [$block findInst $name]
         set site [dict get $placed $name]
-        if {$site == $target} {
+        set row_cost [expr {$row_cost + ($site - $target) * ($site - $target)}]
+        set a0_site [dict get $a0_sites $name]
+        if {$site == $a0_site} {
             continue
         }
-        set row_cost [expr {$row_cost + ($site - $target) * ($site - $target)}]
         foreach span [lrange $blocked 0 end-1] {
-            if {($target < [lindex $span 0]) != ($site < [lindex $span 0])} {
+            if {($a0_site < [lindex $span 0]) != ($site < [lindex $span 0])} {
                 incr crossed
                 break
             }
@@ -589,7 +612,7 @@ dict for {name place} $a0_places {
     set squares [expr {$squares + $distance * $distance}]
     set largest [expr {max($largest, $distance)}]
 }
-puts [format "b0_refit: %d standard cells moved (%.1f%%), mean %.2f um, rms %.2f um, largest %.2f um; squared row movement %.0f um2" \
+puts [format "b0_refit: %d standard cells moved (%.1f%%), mean %.2f um, rms %.2f um, largest %.2f um; squared distance from the targets %.0f um2" \
     $moved [expr {100.0 * $moved / $kept}] [expr {$moved ? $sum / $moved : 0}] \
     [expr {$moved ? sqrt($squares / $moved) : 0}] $largest \
     [expr {$row_cost * $site_width * $site_width / double($dbu) / $dbu}]]

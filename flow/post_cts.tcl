@@ -191,6 +191,168 @@ estimate_parasitics -placement
 source $::env(MME_ROOT)/flow/port_clock_balance.tcl
 
 # ============================================================================
+# Registers far from their leaf buffer
+# ============================================================================
+
+# The builder's sink clustering can leave a register far from the buffer
+# that drives its leaf: on run r31's A0 one register sat 38 um from its
+# BUFx16f while the leaf's other 20 registers were within 10 um, and its
+# clock pin read 64.6 ps of slew at TT against 60 after routing. A tighter
+# cluster diameter (25 um) moved that register, but left 106 others more
+# than 30 um from their leaf buffer (108 before). So after the tree each
+# register more than MME_LEAF_FAR_UM from its leaf buffer moves to the
+# nearest leaf net of its own clock root (never across a clock gate) whose
+# buffer is within that distance and whose registers' mean latency is
+# within 15 ps of the leaf that it leaves at every corner. Registers on
+# port paths keep the leaf that the balance above chose. A leaf takes at
+# most three moved registers. A register with no such leaf gets a new leaf
+# of its own (below).
+set far_reach [expr {[info exists ::env(MME_LEAF_FAR_UM)] ? $::env(MME_LEAF_FAR_UM) : 25.0}]
+
+# Worst difference over the corners between two latency sets
+proc leaf_difference {a b} {
+    set worst ""
+    dict for {corner value} $a {
+        if {![dict exists $b $corner]} {
+            return ""
+        }
+        set difference [expr {abs($value - [dict get $b $corner])}]
+        if {$worst eq "" || $difference > $worst} {
+            set worst $difference
+        }
+    }
+    return $worst
+}
+
+set far_moved 0
+set far_left  {}
+set far_taken [dict create]
+dict for {iterm clock} $register_clock {
+    if {[dict exists $port_registers $iterm]} {
+        continue
+    }
+    set net [$iterm getNet]
+    if {![dict exists $leaf_place $net] || ![dict exists $leaf_mean $net]} {
+        continue
+    }
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    lassign [dict get $leaf_place $net] net_x net_y
+    set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+    if {$distance <= $far_reach} {
+        continue
+    }
+    set root [dict get $leaf_root $net]
+    set best_net ""
+    set best_score ""
+    set best_difference ""
+    set best_distance ""
+    dict for {other place} $leaf_place {
+        if {$other eq $net || [dict get $leaf_root $other] ne $root} {
+            continue
+        }
+        if {[dict exists $far_taken $other] && [dict get $far_taken $other] >= 3} {
+            continue
+        }
+        lassign $place other_x other_y
+        set other_distance [expr {(abs($other_x - $x) + abs($other_y - $y)) / double($dbu)}]
+        if {$other_distance > $far_reach} {
+            continue
+        }
+        set difference [leaf_difference [dict get $leaf_mean $net] [dict get $leaf_mean $other]]
+        if {$difference eq "" || $difference > 15.0} {
+            continue
+        }
+        set score [expr {$difference + 0.5 * $other_distance}]
+        if {$best_score eq "" || $score < $best_score} {
+            set best_score      $score
+            set best_difference $difference
+            set best_distance   $other_distance
+            set best_net        $other
+        }
+    }
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {$best_net eq ""} {
+        lappend far_left $iterm $net $distance
+        continue
+    }
+    $iterm disconnect
+    $iterm connect $best_net
+    dict incr far_taken $best_net
+    incr far_moved
+    puts [format "post_cts: %s %.1f um from the buffer of %s, moved to %s (%.1f um, means %.1f ps apart)" \
+        $name $distance [$net getName] [$best_net getName] $best_distance $best_difference]
+}
+
+# A register with no such leaf in reach (an ungated register among gated
+# ones, as the one of r31) gets a new leaf: a BUFx4 beside it, driven from
+# the net that drives its old leaf buffer, so that it stays as many buffer
+# levels below its root as before. Far registers of the same old leaf
+# within 10 um of that buffer share it. The buffers are named clkbuf_far_*
+# and are legalized with the others at the end of this hook.
+set far_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set far_buffers [dict create]
+set far_joined 0
+set far_kept 0
+set far_count 0
+foreach {iterm net distance} $far_left {
+    set inst [$iterm getInst]
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set driver ""
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+            set driver [$load getInst]
+        }
+    }
+    set parent ""
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        set parent [[$driver findITerm A] getNet]
+    }
+    if {$parent eq "" || $parent eq "NULL"} {
+        puts [format "post_cts: %s %.1f um from its leaf buffer, kept: the leaf is driven by no buffer" $name $distance]
+        incr far_kept
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set target ""
+    if {[dict exists $far_buffers $net]} {
+        foreach buffer [dict get $far_buffers $net] {
+            lassign [$buffer getLocation] buffer_x buffer_y
+            if {(abs($buffer_x - $x) + abs($buffer_y - $y)) / double($dbu) <= 10.0} {
+                set target $buffer
+                break
+            }
+        }
+    }
+    if {$target eq ""} {
+        incr far_count
+        set number $far_count
+        while {[$block findInst "clkbuf_far_$number"] ne "NULL"} {
+            incr number
+        }
+        set target [odb::dbInst_create $block $far_master "clkbuf_far_$number"]
+        set leaf   [odb::dbNet_create $block "clknet_far_$number"]
+        $leaf setSigType CLOCK
+        [$target findITerm A] connect $parent
+        [$target findITerm Y] connect $leaf
+        $target setLocation $x $y
+        $target setPlacementStatus PLACED
+        dict lappend far_buffers $net $target
+        puts [format "post_cts: %s %.1f um from the buffer of %s, on a new leaf clkbuf_far_%d beside it, driven from %s" \
+            $name $distance [$net getName] $number [$parent getName]]
+    } else {
+        incr far_joined
+        puts [format "post_cts: %s %.1f um from the buffer of %s, joins %s" \
+            $name $distance [$net getName] [$target getName]]
+    }
+    $iterm disconnect
+    $iterm connect [[$target findITerm Y] getNet]
+}
+set far_new $far_count
+puts "post_cts: [expr {$far_moved + [llength $far_left] / 3}] registers more than $far_reach um from their leaf buffer:\
+    $far_moved moved to a leaf in reach, [expr {[llength $far_left] / 3 - $far_kept}] on $far_new new leaves, $far_kept kept"
+
+# ============================================================================
 # SRAM clock pins on the register tree
 # ============================================================================
 
