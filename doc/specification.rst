@@ -717,8 +717,20 @@ estimated on M5. The ctrl_clk tree is small and local to the east band.
 After the tree is built, every register on a port path that lies more than
 25 ps from its clock's mean arrival at some corner is moved to a leaf or
 inner net of its own clock root (never across a clock gate) that lies within
-15 ps of the mean. Hold is then repaired with the platform's hold cells at a
-20 ps margin. The project's own check holds each clock to the limits below,
+15 ps of the mean. Every other register more than 25 um from its leaf
+buffer then moves to the nearest leaf of its own clock root whose buffer
+lies within 25 um and whose registers' mean latency lies within 15 ps of
+its old leaf's at every corner, at most three to a leaf. A register with
+no such leaf, such as an ungated register among gated ones, gets a leaf of
+its own: a BUFx4 beside it, driven from the net that drives its old leaf
+buffer, so that it stays as many buffer levels below its root as before;
+far registers of the same old leaf within 10 um of that buffer share it.
+(The builder's sink clustering left one register of run r31's A0 38 um
+from its BUFx16f, with the leaf's other 20 registers within 10 um, and its
+clock pin read 64.6 ps of slew at TT against the 60 ps limit. A cluster
+diameter of 25 um moved that register but left 106 others more than 30 um
+from their leaf buffer.) Hold is then repaired with the platform's hold
+cells at a 20 ps margin. The project's own check holds each clock to the limits below,
 at the slow and the fast corner.
 
 =============================================== ============================
@@ -952,8 +964,15 @@ synchronizers, and the buffers of the east pins.
 
 The band's cells and taps fill 34.1% of its row sites in A0. With all of them
 kept in the narrower band, it is 44.7% full in B0, against 49.5% over the
-whole B0 core (46.6% in A0) and the placement density of 0.62. The band can
-therefore take the strip's cells without spreading them into the lane band.
+whole B0 core (46.6% in A0) and the placement density of 0.62. That average
+hides the middle strip between the bank rows, where the lanes' logic runs
+east to the core edge: in run r31's A0 it was about 60% full from 25 um to
+305 um. With each cell drawn to its own A0 place, the strip's cells piled
+up beside the new edge, and B0's middle strip east of 290 um was 65 to 75%
+full against 55% elsewhere. The global router then needed 12 extra passes,
+lane 3's wires took detours (setup -821 ps before the repair at global
+route) and the incremental routes after the repair did not end (run r31).
+Each row is therefore pressed evenly over the lane and east bands (below).
 
 The sine table stays legal in place, at 259.393 to 267.753 um on the north
 core edge (MY). It lies 47.5 um inside the new core edge, its pins still face
@@ -965,11 +984,23 @@ gets a row-end tap at its new end, 6,910 taps in all. The tap pattern west of
 the cut is A0's, so no cell is farther from a tap than in A0 (12.4 um, against
 the limit of 30 um).
 
-The cells are brought in by the least squared movement from their A0 places,
+Each cell's target is its A0 place with the row's span east of 94.4 um
+(MME_REFIT_SPREAD_FROM, the lane band's west edge at 0.28 of A0's core
+width), or east of the row's west end where a macro ends the row further
+east, pressed evenly into the shorter row: a cell at x goes to
+x0 + (x - x0)(E' - x0)/(E - x0), with E and E' the old and new core edges.
+The span is shortened by 7.0% in the middle strip's rows, and by about
+18% and 26% in the rows beside lane 3's south bank and the sine table. Refitted from run r31's A0, the
+middle strip is 54 to 64% full from 95 um to 295 um and 25 to 43% east of
+it, and no segment overflows; 77,111 cells (57.1%) move, by 8.02 um on
+average and 16.74 um at most.
+
+The cells are brought in by the least squared movement from their targets,
 as in Hougardy, Neuwohner and Schorr, "A Fast Optimal Double Row Legalization
 Algorithm", sections "Approaches for Standard-Cell Legalization" and "Single
 Row Problem". Each cell keeps its A0 row and its place in the row's
-left-to-right order, and the sum of the squared movements is made least.
+left-to-right order, and the sum of the squared distances from the targets
+is made least.
 Squared movement spreads the shift over many cells where the least total
 movement would push a few cells far, so the placement keeps the timing
 properties of A0's. Every standard cell of A0 is one row (0.270 um) high, so
@@ -991,9 +1022,9 @@ cells do not fit in its segments stops the step. The moved cells are then
 legalized onto the site grid by detailed placement with every other cell
 locked, and check_placement must be clean.
 
-Segments overflow in A0's placement. In 63 of the 611 rows the cells east of
-the last tap west of the cut are wider than the segment from that tap to the
-new row-end tap. In 12 of these rows the tap lies at 314.226 um and leaves
+With A0's places as the targets, segments overflow. In run r12's
+placement, in 63 of the 611 rows the cells east of the last tap west of the
+cut are wider than the segment from that tap to the new row-end tap. In 12 of these rows the tap lies at 314.226 um and leaves
 0.810 um (15 sites), and in 51 it lies at 301.374 um and leaves 13.662 um.
 
 A first row-by-row model of this step on run r12's placement (a script of the
@@ -1128,7 +1159,8 @@ are, so that make rebuilds A0's database, and B0 is a flow variant of its own
    x. No other pin is touched. Then cut the rows, replace the east taps
    (8.3), make the routing tracks again for the new die and build the grid
    with A0's band edges (8.4).
-4. Move the standard cells by least squared movement and legalize them (8.3).
+4. Move the standard cells by least squared distance from their pressed
+   targets and legalize them (8.3).
 5. Write the result as the placed database of ``b0``. The flow then runs with
    A0's hooks and settings: the tree hooks of 7.3 with the tree and the hold
    repair, global routing and its repair, detailed routing, fill and the final
