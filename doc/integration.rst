@@ -146,37 +146,36 @@ SRAM pin loads in the delays at SS and FF. No port path passes an SRAM, so
 the timing models rest on the SRAM view only through the typical capacitance
 of the SRAM clock pins, which enters the insertion delay at SS and FF.
 
-2.6 Figures of run r31
+2.6 Figures of run r32
 ----------------------
 
 The figures below were read by ``python3 scripts/view_figures.py
-build/views/a0`` from the views of run r31's A0 database (variant
-``a0_eco``, commit 52cde5d; ``make views STEPPING=a0``, exit status 0);
-B0's are in 5.1. That database is not signed off: sign-off fails one
-register clock pin's slew at TT (64.6 ps against 60 ps) and lists the size
-target as open. The insertion delay is that of a rising clock edge, from
-the earliest to the latest sink, and the clock-to-output delay is taken at
-the smallest load of the tables (1.44 fF). The SS and FF figures are
-estimates, for the reason given in 2.5.
+build/views/a0`` from the views of run r32's A0 database (variant
+``a0_eco``, commit b79dc96; ``make views STEPPING=a0``, exit status 0);
+B0's are in 5.1. Sign-off of that database ends in SIGNOFF OPEN, with the
+size target as its only open item. The insertion delay is that of a rising
+clock edge, from the earliest to the latest sink, and the clock-to-output
+delay is taken at the smallest load of the tables (1.44 fF). The SS and FF
+figures are estimates, for the reason given in 2.5.
 
 ====== ============ ============ =============== ===============
 corner core_clk     ctrl_clk     core_clk to     ctrl_clk to
        insertion    insertion    output          output
 ====== ============ ============ =============== ===============
-SS     210-304 ps   59-68 ps     355-558 ps      193-242 ps
-TT     170-245 ps   47-55 ps     278-416 ps      144-170 ps
-FF     150-217 ps   41-49 ps     237-341 ps      115-132 ps
+SS     211-314 ps   59-68 ps     355-564 ps      193-240 ps
+TT     171-249 ps   47-55 ps     277-422 ps      144-169 ps
+FF     151-221 ps   41-48 ps     236-348 ps      115-131 ps
 ====== ============ ============ =============== ===============
 
-Sign-off's own figures for the same database (run r31): setup +24.0 ps
-at SS and hold +6.6 ps at FF in func mode, and a core_clk port register
-skew of 39.2 ps at SS against the 55.6 ps allowed. The own check gives a
-core_clk insertion of 225.4 to 303.2 ps at SS and 150.4 to 204.0 ps at
-FF with the committed driving cells, and a skew of 77.9 ps at SS. Power
-is 69.76 mW at TT on the bench workload, and the static drop 1.36% on
+Sign-off's own figures for the same database (run r32): setup +19.7 ps
+at SS and hold +7.2 ps at FF in func mode, and a core_clk port register
+skew of 31.6 ps at SS against the 55.6 ps allowed. The own check gives a
+core_clk insertion of 226.6 to 314.4 ps at SS and 151.5 to 204.8 ps at
+FF with the committed driving cells, and a skew of 87.9 ps at SS. Power
+is 69.74 mW at TT on the bench workload, and the static drop 1.36% on
 VDD and 1.62% on VSS, that is 45% and 54% of the 3% per rail budget
-(estimates, 2.5). Release 1.0's views (run r30, commit 2d977d7) gave
-194-303 ps of core_clk insertion at SS.
+(estimates, 2.5). Run r31's views (commit 52cde5d) gave 210-304 ps of
+core_clk insertion at SS.
 
 The checks below were made on the views of run r12 (``a0_eco``) and have
 not been repeated on the views of later runs.
@@ -233,45 +232,45 @@ spacing; west, north and south pins keep their coordinates. The eastmost 6%
 of the A0 outline is kept free of macros and north or south pins for this
 reason.
 
-5.1 Figures of run r30
+5.1 Figures of run r32
 ----------------------
 
-The release run r30 (commit 2d977d7) refitted B0 from its own A0 database
-(``make b0``: the refit, A0's tree, routing and ECO stage with B0's
-settings, variant ``b0_eco``) and ran ``signoff run
-signoff/mme_b0.toml`` on it beside B0's own checks (``make b0-steps``).
-B0's views were built from that database (``make views STEPPING=b0``,
-exit status 0) and their timing models read with ``python3
-scripts/view_figures.py build/views/b0``. Power, IR drop and every figure
-of the models rest on the SRAMs' typical-only and abstract views and are
-estimates.
+Run r32 (commit b79dc96) refitted B0 from its own A0 database (``make b0``:
+the refit, A0's tree, routing and ECO stage with B0's settings, variant
+``b0_eco``) and ran ``signoff run signoff/mme_b0.toml`` on it beside B0's
+own checks (``make b0-steps``). B0's views were built from that database
+(``make views STEPPING=b0``, exit status 0) and their timing models read
+with ``python3 scripts/view_figures.py build/views/b0``. Power, IR drop and
+every figure of the models rest on the SRAMs' typical-only and abstract
+views and are estimates. That database is not signed off: sign-off fails
+two cell inputs' slew at FF by 0.3 ps and lists the size target as open.
 
 =============================== ==========================================
-figure                          B0, run r30
+figure                          B0, run r32
 =============================== ==========================================
 die                             317.250 x 168.750 um, 53,536 um2
 pins                            514; west, north and south pins at A0's
                                 coordinates, 187 east pins shifted by
                                 -16.740 um in A0's order and spacing (own
                                 pin comparison: 14 of 14 pass)
-setup at SS, hold at FF         +11.3 ps, +9.2 ps (sign-off, extracted),
+setup at SS, hold at FF         +22.3 ps, +1.5 ps (sign-off, extracted),
                                 TNS 0
-core_clk insertion SS           227.9/270.3/308.8 ps (min/mean/max), skew
-                                80.9 ps (own check, routed)
-core_clk insertion FF           153.1/182.8/206.5 ps, skew 53.4 ps
-SRAM clock at SS                252.8 to 275.0 ps, 17.4 ps from the
+core_clk insertion SS           226.4/258.7/305.2 ps (min/mean/max), skew
+                                78.8 ps (own check, routed)
+core_clk insertion FF           150.3/172.2/199.9 ps, skew 49.6 ps
+SRAM clock at SS                241.7 to 277.0 ps, 18.3 ps from the
                                 register mean
-ctrl_clk insertion SS, FF       73.6 to 77.4 ps, 42.9 to 44.8 ps
-power at TT                     69.76 mW on the bench workload (estimate)
-static IR drop                  1.48% VDD, 1.61% VSS of the 3% per rail
+ctrl_clk insertion SS, FF       74.3 to 77.7 ps, 43.4 to 45.2 ps
+power at TT                     69.81 mW on the bench workload (estimate)
+static IR drop                  1.47% VDD, 1.63% VSS of the 3% per rail
                                 budget (estimate)
 utilization, SLVT share         54.2%, 6.6%
-sign-off verdict                SIGNOFF PASS mme_b0: 29 passed
-DRC windows checked             283 of 544, 0 violations (the sign-off
-                                draw and seeds on r30's layout)
+sign-off verdict                SIGNOFF FAIL mme_b0: 27 passed; failed:
+                                electrical; open: size
+DRC windows checked             109 of 544, 0 violations (sign-off's draw)
 =============================== ==========================================
 
-B0's timing models (run r30), as in 2.6: insertion of a rising edge from
+B0's timing models (run r32), as in 2.6: insertion of a rising edge from
 the earliest to the latest sink without the port's driving cell, and
 clock-to-output at the smallest load of the tables (1.44 fF).
 
@@ -279,9 +278,9 @@ clock-to-output at the smallest load of the tables (1.44 fF).
 corner core_clk     ctrl_clk     core_clk to     ctrl_clk to
        insertion    insertion    output          output
 ====== ============ ============ =============== ===============
-SS     212-311 ps   58-66 ps     382-583 ps      193-288 ps
-TT     171-251 ps   46-53 ps     301-440 ps      143-198 ps
-FF     152-223 ps   40-47 ps     258-373 ps      115-152 ps
+SS     211-304 ps   58-66 ps     355-559 ps      188-237 ps
+TT     170-244 ps   47-53 ps     278-416 ps      140-167 ps
+FF     151-215 ps   41-47 ps     237-339 ps      113-130 ps
 ====== ============ ============ =============== ===============
 
 The port budgets of section 3 hold for B0 unchanged; the east pins keep
@@ -296,7 +295,5 @@ from the die's lower left corner, in the order of the outline (west from
 south to north, north from west to east, east from north to south, south
 from east to west); the header counts the supply straps. They are
 generated by ``make pin-tables`` (scripts/pin_table.tcl) from the final
-databases named in their first line: A0's from run r31 (commit 52cde5d),
-B0's from the release run r30. Commit 52cde5d moved the north and south
-pins, so B0's table keeps release 1.0's north and south rows until B0 is
-built from r31's A0; its west rows equal A0's.
+databases named in their first line, both from run r32 (commit b79dc96).
+B0's west, north and south rows equal A0's.

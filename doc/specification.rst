@@ -812,8 +812,8 @@ r28's A0 met it with 24.1 ps to spare (308.9 ps, run r29), and A0 from
 r28's placement with 17.4 ps to spare (315.6 ps, run r29). The release
 run r30 (commit 2d977d7, both steppings from a clean checkout) met it in
 A0 at 315.6 ps and in B0 at 308.8 ps, and run r31 (commit 52cde5d, with
-the clock pin at the centre of the lanes) in A0 at 303.2 ps; r31 has no
-B0 result. A miss would stay listed in
+the clock pin at the centre of the lanes) in A0 at 303.2 ps. Run r32
+(commit b79dc96) met it in A0 at 314.4 ps and in B0 at 305.2 ps. A miss would stay listed in
 signoff/pending with its figure, and the stepping that shows it would not
 be signed off.
 
@@ -990,10 +990,10 @@ width), or east of the row's west end where a macro ends the row further
 east, pressed evenly into the shorter row: a cell at x goes to
 x0 + (x - x0)(E' - x0)/(E - x0), with E and E' the old and new core edges.
 The span is shortened by 7.0% in the middle strip's rows, and by about
-18% and 26% in the rows beside lane 3's south bank and the sine table. Refitted from run r31's A0, the
-middle strip is 54 to 64% full from 95 um to 295 um and 25 to 43% east of
-it, and no segment overflows; 77,111 cells (57.1%) move, by 8.02 um on
-average and 16.74 um at most.
+18% and 26% in the rows beside lane 3's south bank and the sine table.
+Refitted from run r31's A0, the middle strip is 54 to 64% full from 95 um
+to 295 um and 25 to 43% east of it, and no segment overflows; 77,111
+cells (57.1%) move, by 8.02 um on average and 16.74 um at most.
 
 The cells are brought in by the least squared movement from their targets,
 as in Hougardy, Neuwohner and Schorr, "A Fast Optimal Double Row Legalization

@@ -56,6 +56,8 @@ r29b  r29 tree, B0 of r28's A0  sign-off run     +21.7        0          +5.1   
 r30   make signoff, 2d977d7, A0 sign-off run     +16.8        0          +1.3    0        0     21,472
 r30b  make signoff, 2d977d7, B0 sign-off run     +11.3        0          +9.2    0        0     21,497
 r31   make signoff, 52cde5d, A0 sign-off run     +24.0        0          +6.6    0        0     21,481
+r32   make signoff, b79dc96, A0 sign-off run     +19.7        0          +7.2    0        0     21,481
+r32b  make signoff, b79dc96, B0 sign-off run     +22.3        0          +1.5    0        0     21,491
 ===== ========================= ================ ============ ========== ======= ======== ===== ============
 
 Run r05 is the mutant check of the bench, with no flow run. Run r08's
@@ -114,7 +116,11 @@ r29's A0; the views, pin tables and DRC windows of its layouts; rows r30
 and r30b give sign-off's extracted slacks) and r31_make_signoff.rst
 (``make signoff`` of commit 52cde5d, the RTL fixes and the new north and
 south pins: A0 whole, SIGNOFF FAIL on one clock pin's slew with the size
-open, then a stop in B0's refit; row r31 gives A0's extracted slacks).
+open, then a stop in B0's refit; row r31 gives A0's extracted slacks)
+and r32_make_signoff.rst (``make signoff`` of commit b79dc96 from A0's tree
+stage on, with r31's placement results: registers far from their leaf
+buffer moved, and B0 refitted with pressed row targets after a trace of
+r31's B0; rows r32 and r32b give sign-off's extracted slacks).
 Run r15's slacks are the ECO stage's own after its repair, on r12's
 extracted parasitics, before the route.
 
