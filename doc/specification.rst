@@ -779,7 +779,15 @@ against the mission constraints and the shift mode's hold budgets on the
 scan ports. Its default repair changes only threshold-voltage flavours:
 a slew-limited net's driver, and each cell on a path below a 15 ps setup
 margin, goes to the next faster flavour of the same cell, which has the
-same layout and pins, so that no cell moves and no wire changes. A second
+same layout and pins, so that no cell moves and no wire changes. Then each
+combinational cell on a path below 15 ps of hold goes to the next slower
+flavour if its setup slack is at least 50 ps. The swap is kept only if the
+cell's setup slack stays above 15 ps and neither the worst setup nor the
+worst hold slack falls below its floor, and only if no net of the cell
+misses the slew limit. Registers and clock gates keep their flavour, since
+another flavour changes the clock pin's load and with it the arrival at the
+whole leaf. The stage's timing on the flow's own extraction has read up to
+9 ps less hold than sign-off's (r32's B0: -7.6 against +1.5 ps). A second
 mode adds and resizes cells (slew, setup and hold repair to a 5 ps margin), places only
 those cells, and routes again the nets whose pins were changed or moved,
 together with the nets of the cells beside them. The result is a database
@@ -1166,7 +1174,16 @@ are, so that make rebuilds A0's database, and B0 is a flow variant of its own
    repair, global routing and its repair, detailed routing, fill and the final
    report, then the timing ECO stage of 7.5 in its default swap mode, and the
    GDS. Only the outline, the band edges of the grid and of the floorplan
-   check, and the utilization window and target differ from A0's settings.
+   check, the utilization window and target, and the slew margin of the
+   repair after global routing differ from A0's settings.
+
+The repair after global routing aims 35% under each slew limit in B0,
+against 25% in A0. In run r32's B0 one net of 55 loads (``net13104``, from
+A0's placement repair) read 228 ps on the global route's estimate and
+322 ps at FF on the routed layout, 41% more, against the limit of 320 ps.
+Its driver was already of the fastest flavour, so the ECO stage could not
+mend it. On that run's global-route database, 1,386 pins read over 65%
+of their limit on the estimate, 272 over 70% and 33 over 75%.
 
 The cloning hook of 7.3 splits a gate only if it has more than 150
 registers, or 32 or more registers spread over more than 50 um. In A0's

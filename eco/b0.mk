@@ -22,6 +22,16 @@ export MME_BAND_REFERENCE_WIDTH = 329.994
 # bands (eco/b0_refit.tcl).
 export MME_REFIT_SPREAD_FROM = 94.4
 
+# ============================================================================
+# Global route
+# ============================================================================
+
+# The global route's repair works to 65% of the slew limit. In run r32 one
+# net of 55 loads (net13104) read 228 ps on the global route's estimate and
+# 322 ps on the routed layout, against the limit of 320 ps, and the ECO
+# stage can only swap flavours.
+export SLEW_MARGIN = 35
+
 # Utilization window of the placed database and target of the routed one.
 # The refit keeps A0's repair and hold cells and leaves out only the tree.
 export MME_UTIL_MIN       = 43

@@ -11,7 +11,9 @@
 #   0 (default)  setup repair by threshold-voltage swaps alone: each cell on
 #                a failing path goes to the next faster flavour of the same
 #                cell (R, then L, then SL), whose layout and pins are the
-#                same, so no cell moves and no wire changes;
+#                same, so no cell moves and no wire changes. Cells on paths
+#                with thin hold slack go the other way where their setup
+#                slack allows;
 #   1            slew, setup and hold repair with new and resized cells,
 #                placement of those cells only, and detailed routing of the
 #                nets whose pins were changed or moved (run r11: the
@@ -27,6 +29,11 @@
 #   MME_ECO_SWAP_MARGIN   setup margin of the swap repair, ps (default 15)
 #   MME_ECO_SWAP_HOLD_PS  least hold slack, ps, of a cell that the swap repair
 #                         may make faster (default 15)
+#   MME_ECO_HOLD_SWAP_PS  hold slack, ps, below which the cells of a path go
+#                         to a slower flavour (default 15)
+#   MME_ECO_HOLD_SWAP_SETUP_PS
+#                         least setup slack, ps, of a cell that goes to a
+#                         slower flavour (default 50)
 #   MME_ECO_HOLD_MARGIN   hold margin of the repair, ps (default 5)
 #   MME_ECO_HOLD_PASSES   most hold passes (default 4)
 #
@@ -53,6 +60,8 @@ set swap_passes   [setting MME_ECO_SWAP_PASSES 20]
 # r17), and r17's swaps stopped at the old 5 ps margin with +6.6 ps.
 set swap_margin   [setting MME_ECO_SWAP_MARGIN 15]
 set swap_hold     [setting MME_ECO_SWAP_HOLD_PS 15]
+set hold_swap_target [setting MME_ECO_HOLD_SWAP_PS 15]
+set hold_swap_floor  [setting MME_ECO_HOLD_SWAP_SETUP_PS 50]
 
 # ============================================================================
 # Design, constraints and parasitics
@@ -155,7 +164,7 @@ proc swap_repair {margin passes} {
         foreach end $ends {
             foreach pin [[$end path] pins] {
                 set inst [$pin instance]
-                if {$inst eq "NULL" || [$pin is_top_level_port]} {
+                if {$inst eq "NULL" || [$pin is_top_level_port] || [sta::is_clock $pin]} {
                     continue
                 }
                 set db_inst [sta::sta_to_db_inst $inst]
@@ -253,12 +262,147 @@ proc slew_swap_repair {passes} {
     return $swapped
 }
 
+# ============================================================================
+# Threshold-voltage swaps for hold
+# ============================================================================
+
+# The next slower flavour of a standard cell, or "" where there is none.
+proc slower_master {name} {
+    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+        if {[string match *$from $name]} {
+            set slower [string range $name 0 end-[string length $from]]$to
+            if {[[ord::get_db] findMaster $slower] ne "NULL"} {
+                return $slower
+            }
+            return ""
+        }
+    }
+    return ""
+}
+
+# Registers and clock gates keep their flavour, because a new flavour
+# changes the clock pin's load and with it the arrival at the whole leaf.
+proc is_register {master_name} {
+    foreach pattern {DFF* SDF* DHL* DLL* ICG*} {
+        if {[string match $pattern $master_name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Worst setup slack over a cell's outputs, in ps.
+proc cell_setup_slack {inst_name} {
+    set worst 1e9
+    foreach pin [get_pins -quiet -of_objects [get_cells $inst_name] -filter "direction==output"] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# A port's path begins with the clock tree up to its reference register,
+# and the clock tree's cells are left out of the swaps of both kinds.
+# Cells on paths with thin hold slack go to the next slower flavour, one at
+# a time from the most setup slack down. A swap that leaves the cell's own
+# setup slack under the swap margin, or lowers the worst setup or hold
+# slack below its floor, is undone at once. A pass's swaps whose nets then
+# miss the slew limit are undone after the pass.
+proc hold_swap_repair {target setup_floor passes} {
+    global swap_margin
+    set block [ord::get_db_block]
+    set swapped 0
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set names [dict create]
+        set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max $target]
+        set end_count [llength $ends]
+        foreach end $ends {
+            foreach pin [lrange [[$end path] pins] 0 end-1] {
+                set inst [$pin instance]
+                if {$inst ne "NULL" && ![$pin is_top_level_port] && ![sta::is_clock $pin]} {
+                    dict set names [get_full_name $inst] 1
+                }
+            }
+        }
+        if {!$end_count} {
+            break
+        }
+
+        set candidates {}
+        foreach name [dict keys $names] {
+            set db_inst [$block findInst $name]
+            if {$db_inst eq "NULL" || [[$db_inst getMaster] isBlock]} {
+                continue
+            }
+            set master [[$db_inst getMaster] getName]
+            if {[is_register $master]} {
+                continue
+            }
+            set slower [slower_master $master]
+            set slack [cell_setup_slack $name]
+            if {$slower ne "" && $slack >= $setup_floor} {
+                lappend candidates [list $slack $name $master $slower]
+            }
+        }
+
+        set pass_swaps [dict create]
+        set refused 0
+        set setup_floor_now [expr {min([worst_slack -max], $swap_margin)}]
+        set hold_floor_now  [expr {min([worst_slack -min], $target)}]
+        foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+            lassign $candidate slack name master slower
+            set db_inst [$block findInst $name]
+            $db_inst swapMaster [[ord::get_db] findMaster $slower]
+            if {[cell_setup_slack $name] < $swap_margin || [worst_slack -max] < $setup_floor_now \
+                    || [worst_slack -min] < $hold_floor_now} {
+                $db_inst swapMaster [[ord::get_db] findMaster $master]
+                incr refused
+            } else {
+                dict set pass_swaps $name $master
+            }
+        }
+
+        set undone 0
+        foreach pin_name [slew_violators] {
+            set pin [get_pins -quiet $pin_name]
+            if {$pin eq ""} {
+                continue
+            }
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                set driver [[$iterm getInst] getName]
+                if {[$iterm isOutputSignal] && [dict exists $pass_swaps $driver]} {
+                    [$block findInst $driver] swapMaster [[ord::get_db] findMaster [dict get $pass_swaps $driver]]
+                    dict unset pass_swaps $driver
+                    incr undone
+                }
+            }
+        }
+
+        incr swapped [dict size $pass_swaps]
+        puts [format "eco: hold swap pass %d: %d endpoints below %.1f ps, %d cells swapped, %d refused for setup, %d undone for slew, worst hold %.1f ps, worst setup %.1f ps" \
+            $pass $end_count $target [dict size $pass_swaps] $refused $undone [worst_slack -min] [worst_slack -max]]
+        if {![dict size $pass_swaps]} {
+            break
+        }
+    }
+    return $swapped
+}
+
 if {!$route} {
     set slew_swapped [slew_swap_repair 4]
     puts "eco: $slew_swapped threshold-voltage swaps for slew,\
         slew violations [sta::max_slew_violation_count]"
     set swapped [swap_repair $swap_margin $swap_passes]
     puts "eco: $swapped threshold-voltage swaps"
+    set hold_swapped [hold_swap_repair $hold_swap_target $hold_swap_floor 3]
+    puts "eco: $hold_swapped threshold-voltage swaps for hold"
     puts "eco: after   slew violations [sta::max_slew_violation_count],\
         capacitance violations [sta::max_capacitance_violation_count]"
     slack_summary after
