@@ -146,12 +146,12 @@ SRAM pin loads in the delays at SS and FF. No port path passes an SRAM, so
 the timing models rest on the SRAM view only through the typical capacitance
 of the SRAM clock pins, which enters the insertion delay at SS and FF.
 
-2.6 Figures of run r32
+2.6 Figures of run r33
 ----------------------
 
 The figures below were read by ``python3 scripts/view_figures.py
-build/views/a0`` from the views of run r32's A0 database (variant
-``a0_eco``, commit b79dc96; ``make views STEPPING=a0``, exit status 0);
+build/views/a0`` from the views of run r33's A0 database (variant
+``a0_eco``, commit 1ef6648; ``make views STEPPING=a0``, exit status 0);
 B0's are in 5.1. Sign-off of that database ends in SIGNOFF OPEN, with the
 size target as its only open item. The insertion delay is that of a rising
 clock edge, from the earliest to the latest sink, and the clock-to-output
@@ -167,15 +167,17 @@ TT     171-249 ps   47-55 ps     277-422 ps      144-169 ps
 FF     151-221 ps   41-48 ps     236-348 ps      115-131 ps
 ====== ============ ============ =============== ===============
 
-Sign-off's own figures for the same database (run r32): setup +19.7 ps
-at SS and hold +7.2 ps at FF in func mode, and a core_clk port register
+Sign-off's own figures for the same database (run r33): setup +19.7 ps
+at SS and hold +11.7 ps at FF in func mode, and a core_clk port register
 skew of 31.6 ps at SS against the 55.6 ps allowed. The own check gives a
 core_clk insertion of 226.6 to 314.4 ps at SS and 151.5 to 204.8 ps at
 FF with the committed driving cells, and a skew of 87.9 ps at SS. Power
 is 69.74 mW at TT on the bench workload, and the static drop 1.36% on
 VDD and 1.62% on VSS, that is 45% and 54% of the 3% per rail budget
-(estimates, 2.5). Run r31's views (commit 52cde5d) gave 210-304 ps of
-core_clk insertion at SS.
+(estimates, 2.5). Run r33's A0 shares run r32's layout, and its ECO stage
+changed the flavour of 9 more cells for hold. The table above equals the
+one that r32's views gave. Run r31's views (commit 52cde5d) gave 210-304 ps
+of core_clk insertion at SS.
 
 The checks below were made on the views of run r12 (``a0_eco``) and have
 not been repeated on the views of later runs.
@@ -232,45 +234,44 @@ spacing; west, north and south pins keep their coordinates. The eastmost 6%
 of the A0 outline is kept free of macros and north or south pins for this
 reason.
 
-5.1 Figures of run r32
+5.1 Figures of run r33
 ----------------------
 
-Run r32 (commit b79dc96) refitted B0 from its own A0 database (``make b0``:
+Run r33 (commit 1ef6648) refitted B0 from its own A0 database (``make b0``:
 the refit, A0's tree, routing and ECO stage with B0's settings, variant
 ``b0_eco``) and ran ``signoff run signoff/mme_b0.toml`` on it beside B0's
 own checks (``make b0-steps``). B0's views were built from that database
 (``make views STEPPING=b0``, exit status 0) and their timing models read
 with ``python3 scripts/view_figures.py build/views/b0``. Power, IR drop and
 every figure of the models rest on the SRAMs' typical-only and abstract
-views and are estimates. That database is not signed off: sign-off fails
-two cell inputs' slew at FF by 0.3 ps and lists the size target as open.
+views and are estimates. Sign-off of that database ends in SIGNOFF OPEN,
+with the size target as its only open item.
 
 =============================== ==========================================
-figure                          B0, run r32
+figure                          B0, run r33
 =============================== ==========================================
 die                             317.250 x 168.750 um, 53,536 um2
 pins                            514; west, north and south pins at A0's
                                 coordinates, 187 east pins shifted by
                                 -16.740 um in A0's order and spacing (own
                                 pin comparison: 14 of 14 pass)
-setup at SS, hold at FF         +22.3 ps, +1.5 ps (sign-off, extracted),
+setup at SS, hold at FF         +20.5 ps, +5.5 ps (sign-off, extracted),
                                 TNS 0
-core_clk insertion SS           226.4/258.7/305.2 ps (min/mean/max), skew
-                                78.8 ps (own check, routed)
-core_clk insertion FF           150.3/172.2/199.9 ps, skew 49.6 ps
-SRAM clock at SS                241.7 to 277.0 ps, 18.3 ps from the
+core_clk insertion SS           226.8/259.2/304.8 ps (min/mean/max), skew
+                                78.0 ps (own check, routed)
+core_clk insertion FF           150.8/172.7/199.8 ps, skew 49.0 ps
+SRAM clock at SS                242.4 to 275.0 ps, 16.8 ps from the
                                 register mean
-ctrl_clk insertion SS, FF       74.3 to 77.7 ps, 43.4 to 45.2 ps
-power at TT                     69.81 mW on the bench workload (estimate)
+ctrl_clk insertion SS, FF       74.3 to 77.6 ps, 43.4 to 45.2 ps
+power at TT                     69.82 mW on the bench workload (estimate)
 static IR drop                  1.47% VDD, 1.63% VSS of the 3% per rail
                                 budget (estimate)
-utilization, SLVT share         54.2%, 6.6%
-sign-off verdict                SIGNOFF FAIL mme_b0: 27 passed; failed:
-                                electrical; open: size
+utilization, SLVT share         54.3%, 6.6%
+sign-off verdict                SIGNOFF OPEN mme_b0: 28 passed; open: size
 DRC windows checked             109 of 544, 0 violations (sign-off's draw)
 =============================== ==========================================
 
-B0's timing models (run r32), as in 2.6: insertion of a rising edge from
+B0's timing models (run r33), as in 2.6: insertion of a rising edge from
 the earliest to the latest sink without the port's driving cell, and
 clock-to-output at the smallest load of the tables (1.44 fF).
 
@@ -278,9 +279,9 @@ clock-to-output at the smallest load of the tables (1.44 fF).
 corner core_clk     ctrl_clk     core_clk to     ctrl_clk to
        insertion    insertion    output          output
 ====== ============ ============ =============== ===============
-SS     211-304 ps   58-66 ps     355-559 ps      188-237 ps
-TT     170-244 ps   47-53 ps     278-416 ps      140-167 ps
-FF     151-215 ps   41-47 ps     237-339 ps      113-130 ps
+SS     212-304 ps   58-66 ps     356-561 ps      188-237 ps
+TT     171-243 ps   47-53 ps     279-417 ps      140-167 ps
+FF     151-213 ps   41-47 ps     238-342 ps      113-129 ps
 ====== ============ ============ =============== ===============
 
 The port budgets of section 3 hold for B0 unchanged; the east pins keep
@@ -295,5 +296,5 @@ from the die's lower left corner, in the order of the outline (west from
 south to north, north from west to east, east from north to south, south
 from east to west); the header counts the supply straps. They are
 generated by ``make pin-tables`` (scripts/pin_table.tcl) from the final
-databases named in their first line, both from run r32 (commit b79dc96).
+databases named in their first line, both from run r33 (commit 1ef6648).
 B0's west, north and south rows equal A0's.

@@ -1183,7 +1183,8 @@ A0's placement repair) read 228 ps on the global route's estimate and
 322 ps at FF on the routed layout, 41% more, against the limit of 320 ps.
 Its driver was already of the fastest flavour, so the ECO stage could not
 mend it. On that run's global-route database, 1,386 pins read over 65%
-of their limit on the estimate, 272 over 70% and 33 over 75%.
+of their limit on the estimate, 272 over 70% and 33 over 75%. With 35%, the repair in run r33's B0 inserted 157 buffers in 92 nets,
+and the routed layout's worst slew was 270.6 ps.
 
 The cloning hook of 7.3 splits a gate only if it has more than 150
 registers, or 32 or more registers spread over more than 50 um. In A0's

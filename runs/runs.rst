@@ -58,6 +58,8 @@ r30b  make signoff, 2d977d7, B0 sign-off run     +11.3        0          +9.2   
 r31   make signoff, 52cde5d, A0 sign-off run     +24.0        0          +6.6    0        0     21,481
 r32   make signoff, b79dc96, A0 sign-off run     +19.7        0          +7.2    0        0     21,481
 r32b  make signoff, b79dc96, B0 sign-off run     +22.3        0          +1.5    0        0     21,491
+r33   make signoff, 1ef6648, A0 sign-off run     +19.7        0          +11.7   0        0     21,481
+r33b  make signoff, 1ef6648, B0 sign-off run     +20.5        0          +5.5    0        0     21,513
 ===== ========================= ================ ============ ========== ======= ======== ===== ============
 
 Run r05 is the mutant check of the bench, with no flow run. Run r08's
@@ -120,7 +122,13 @@ open, then a stop in B0's refit; row r31 gives A0's extracted slacks)
 and r32_make_signoff.rst (``make signoff`` of commit b79dc96 from A0's tree
 stage on, with r31's placement results: registers far from their leaf
 buffer moved, and B0 refitted with pressed row targets after a trace of
-r31's B0; rows r32 and r32b give sign-off's extracted slacks).
+r31's B0; rows r32 and r32b give sign-off's extracted slacks) and
+r33_make_signoff.rst (``make signoff`` of commit 1ef6648 from A0's ECO
+stage on, with r32's A0 flow results: threshold-voltage swaps for hold in
+the ECO stage, B0's slew margin at global routing after a trace of r32's
+B0 slew miss, and the registers that set A0's insertion maximum; both
+steppings end in SIGNOFF OPEN with the size as the only open item; rows
+r33 and r33b give sign-off's extracted slacks).
 Run r15's slacks are the ECO stage's own after its repair, on r12's
 extracted parasitics, before the route.
 
@@ -145,4 +153,6 @@ stepping B0 of run r29 after its ECO stage, mme_r29_route.png shows A0
 of run r29 after its ECO stage, which is also A0 of run r30 (the same
 database), and mme_r30_b0_route.png shows stepping B0 of run r30 after
 its ECO stage, and mme_r31_route.png shows A0 of run r31 after its ECO
-stage.
+stage, mme_r32_route.png shows A0 of runs r32 and r33 (the same layout),
+and mme_r32_b0_route.png and mme_r33_b0_route.png show stepping B0 of runs
+r32 and r33 after their ECO stages.

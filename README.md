@@ -8,7 +8,7 @@ machines' currents, torque, speed and angle. It is an ASAP7 block timed at
 900 MHz at the SS corner (0.63 V, 100 C), with ten SRAM macros, hardened flat
 as the level `mme`.
 
-![mme (stepping A0) after detailed routing and the ECO stage, run r32 (commit b79dc96)](runs/mme_r32_route.png)
+![mme (stepping A0) after detailed routing and the ECO stage, run r32 (commit b79dc96); run r33 (commit 1ef6648) has the same layout](runs/mme_r32_route.png)
 
 ## Status
 
@@ -20,24 +20,21 @@ allows, and no logic is removed to meet it (signoff/pending,
 specification section 3). The best verdict is therefore SIGNOFF OPEN with
 the size as its only open item.
 
-Run r32 is `make signoff FLOW_CORES=15 SIGNOFF_FLAGS=--record` of commit
-b79dc96 on a clean clone beside the locked limits. Its build folder was
-seeded with run r31's synthesis, floorplan and placement results, whose
-inputs did not change, so the command ran from A0's tree stage on
-(runs/r32_make_signoff.rst). Commit b79dc96 moves registers that lie far
-from their leaf buffer after the tree is built (r31's A0 failed one clock
-pin's slew on such a register), and refits B0 with each row pressed
-evenly over the lane and east bands (r31's B0 refit piled the cut
-strip's cells beside the new edge, and its global route did not end).
+Run r33 is `make signoff FLOW_CORES=15 SIGNOFF_FLAGS=--record` of commit
+1ef6648 on a clean clone beside the locked limits. Its build folder was
+seeded with run r32's A0 flow results up to the final database before the
+ECO stage, whose inputs did not change, so the command ran A0's ECO stage
+and sign-off steps and the whole of B0 (runs/r33_make_signoff.rst). Commit 1ef6648 adds
+threshold-voltage swaps for hold to the ECO stage and has B0's repair
+after global routing aim 35% under each slew limit (r32's B0 missed the
+slew limit on one routed net by 0.3 ps).
 
 - A0: "SIGNOFF OPEN mme (not signed off): 27 passed; open: size". Every
   own script passed: scan shift through all 26 chains, the four-state
   reset check and the final checks.
-- B0: "SIGNOFF FAIL mme_b0 (not signed off): 27 passed; failed:
-  electrical; open: size". Two cell inputs read 320.3 ps of slew at FF
-  against 320 ps; every other check passed, hold at FF by +1.5 ps. Every
-  own script passed: scan shift, final checks and the pin comparison with
-  A0 (14 of 14).
+- B0: "SIGNOFF OPEN mme_b0 (not signed off): 28 passed; open: size".
+  Every own script passed: scan shift, final checks and the pin
+  comparison with A0 (14 of 14).
 
 The RTL is frozen at commit 52cde5d, which mends two faults of release 1.0
 (run r30, commit 2d977d7, signed off against the earlier limits): a
@@ -45,59 +42,61 @@ control bank access that met a swap strobe in its decode cycle reached the
 wrong bank, and a strobe or torque update at the last edge of the
 synchronized core reset took effect. The A0 outline of 330 x 165 um (die
 333.99 x 168.75 um, 56,361 um2) is fixed in flow/config.mk
-(specification, section 7.1). Every figure below is from run r32 unless
+(specification, section 7.1). Every figure below is from run r33 unless
 its row names another source.
 
-Stepping A0, run r32 (commit b79dc96), against run r31 (commit 52cde5d):
+Stepping A0, run r33 (commit 1ef6648), against run r32 (commit b79dc96).
+Both runs share A0's flow results; r33 differs in the ECO stage's hold
+swaps:
 
-| target | limit | r32 | r31 |
+| target | limit | r33 | r32 |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN mme: 27 passed; open: size (recorded) | SIGNOFF FAIL mme: 26 passed; failed: clocks; open: size |
-| core clock setup at SS, extracted (sign-off) | 0 ps | +19.7 ps, TNS 0 (before the ECO stage: +7.2 ps); TT +114.6 ps, FF +156.1 ps | +24.0 ps |
-| hold at SS and FF, extracted (sign-off) | 0 ps | +33.1 ps at SS, +7.2 ps at FF | +30.9 ps, +6.6 ps |
-| shift mode setup at SS (sign-off) | 0 ps | +728.3 ps | +700.5 ps |
-| clock-pin slew at TT (sign-off) | 60 ps | 41.8 ps | **64.6 ps, missed** on one pin |
-| routing and DRC (sign-off) | 0 | 0 router violations; 0 DRC violations on the 116 of 578 windows that the deck ran | the same, and on 302 of 578 with three seeds |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN mme: 27 passed; open: size (recorded) | the same |
+| core clock setup at SS, extracted (sign-off) | 0 ps | +19.7 ps, TNS 0 (before the ECO stage: +7.2 ps); TT +114.6 ps, FF +156.1 ps | the same |
+| hold at SS and FF, extracted (sign-off) | 0 ps | +38.2 ps at SS, +11.7 ps at FF | +33.1 ps, +7.2 ps |
+| shift mode setup at SS (sign-off) | 0 ps | +728.3 ps | the same |
+| clock-pin slew at TT (sign-off) | 60 ps | 41.8 ps | the same |
+| routing and DRC (sign-off) | 0 | 0 router violations; 0 DRC violations on the 116 of 578 windows that the deck ran | the same |
 | LVS (sign-off) | pass | pass (metal and vias traced to the cells' pins; the kit has no device-level deck) | pass |
 | equivalence, RTL comparison, gate-level runs (sign-off) | pass | pass; 24 of 24 gate-level runs | the same |
-| slew, capacitance, fanout (sign-off) | Liberty and SDC limits | pass | pass |
-| scan port buffers, port budgets (sign-off) | a buffer on each port; the locked budgets | pass; core_clk port register skew 31.6 ps at SS | pass; 39.2 ps |
-| power (sign-off) | computed | 69.74 mW at TT on the bench workload (clock 13.75 mW) | 69.76 mW |
+| slew, capacitance, fanout (sign-off) | Liberty and SDC limits | pass (worst slew 302.9 ps at SS, 17.1 ps under the limit) | pass |
+| scan port buffers, port budgets (sign-off) | a buffer on each port; the locked budgets | pass; core_clk port register skew 31.6 ps at SS | the same |
+| power (sign-off) | computed | 69.74 mW at TT on the bench workload (clock 13.75 mW) | the same |
 | static IR drop (sign-off) | 3% per rail | 1.62% (VSS), 1.36% (VDD) | the same |
 | die area (sign-off goal) | at most 56,361 um2 | 56,360.8 um2 | the same |
 | global-route overflow | 0 | 0 | 0 |
 | cycles per machine x machines per step | at most 432 | 54 x 8 = 432 (bench workload) | the same |
 | machines per step | at least 6 | 8 (bench workload) | the same |
 | turnaround | at most 160 cycles | 148 cycles, worst of 32 (bench workload) | the same |
-| utilization (cells, taps, macros over the core) | 51 +- 1% | 51.5% routed (own check) | 51.5% |
-| SLVT share of cells | at most 35% | 6.6% routed (own check) | 6.7% |
-| instances (sign-off size check) | about 50,000 planned; at most 75,000 synthesized cells, buffers and ties aside | **missed**: 128,423 counted (141,672 synthesized in all), 153,433 after routing; listed in signoff/pending | the same; 153,444 routed |
+| utilization (cells, taps, macros over the core) | 51 +- 1% | 51.5% routed (own check) | the same |
+| SLVT share of cells | at most 35% | 6.6% routed (own check) | the same |
+| instances (sign-off size check) | about 50,000 planned; at most 75,000 synthesized cells, buffers and ties aside | **missed**: 128,423 counted (141,672 synthesized in all), 153,433 after routing; listed in signoff/pending | the same |
 | scan chains | at most 800 flops each | 26 chains, all 26 shift through on the final database | the same |
 | RTL coverage (sign-off) | 90% of lines and branches | 100% of lines, 99.8% of branches after four exclusions | the same |
 | mutants (sign-off) | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | the same |
-| core_clk insertion delay (own check) | at most 333 ps | 314.4 ps at SS (226.6/259.8 min/mean), 204.8 ps at FF; SRAMs up to 275.6 ps at SS | 303.2 ps |
-| core_clk skew (own check) | at most 111 ps | 87.9 ps at SS, 53.3 ps at FF | 77.9 ps |
-| SRAM clock from the register mean (own check) | at most 55.5 ps | 20.5 ps at SS, 14.1 ps at FF | 20.6 ps |
-| detailed route memory | fits 47 GB without swap | 40.9 GB peak | 39.7 GB |
+| core_clk insertion delay (own check) | at most 333 ps | 314.4 ps at SS (226.6/259.8 min/mean), 204.8 ps at FF; SRAMs up to 275.6 ps at SS | the same |
+| core_clk skew (own check) | at most 111 ps | 87.9 ps at SS, 53.3 ps at FF | the same |
+| SRAM clock from the register mean (own check) | at most 55.5 ps | 20.5 ps at SS, 14.1 ps at FF | the same |
+| detailed route memory | fits 47 GB without swap | 40.9 GB peak (r32's route) | 40.9 GB |
 
-Stepping B0, run r32 (commit b79dc96, refitted from run r32's A0),
-against run r30 (release 1.0, the RTL before 52cde5d):
+Stepping B0, run r33 (commit 1ef6648, refitted from run r33's A0),
+against run r32 (commit b79dc96):
 
-| target | limit | r32 | r30 |
+| target | limit | r33 | r32 |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL mme_b0: 27 passed; failed: electrical; open: size (recorded) | SIGNOFF PASS mme_b0: 29 passed, against `cells = 282000` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN mme_b0: 28 passed; open: size (recorded) | SIGNOFF FAIL mme_b0: 27 passed; failed: electrical; open: size |
 | die area | at most 0.95 of A0 (53,543 um2) and 56,361 um2 | 53,536 um2 (317.25 x 168.75 um) | the same |
-| setup at SS, hold at FF (sign-off) | 0 ps | +22.3 ps, TNS 0; +1.5 ps | +11.3 ps, TNS 0; +9.2 ps |
-| slew, capacitance, fanout (sign-off) | Liberty and SDC limits | **missed**: 2 pins at 320.3 ps against 320 ps at FF | pass |
-| power at TT, static IR drop | computed, 3% per rail | 69.81 mW (clock 13.81); 1.47% VDD, 1.63% VSS | 69.76 mW; 1.48%, 1.61% |
-| routing, DRC, LVS, frozen logic and pins | 0, 0, pass, pass | 0; 0 on sign-off's 109 of 544 windows; pass; pass | the same, 283 of 544 windows with three seeds |
-| clock-pin slew at TT (sign-off) | 60 ps | 43.7 ps | 34.0 ps |
-| utilization, SLVT share (own check) | 54 +- 1%, at most 35% | 54.2%, 6.6% | the same |
-| core_clk insertion at SS (own check) | 333 ps | 305.2 ps (226.4/258.7 min/mean); SRAMs up to 277.0 ps; 199.9 ps at FF | 308.8 ps |
-| core_clk skew, SRAM offset at SS (own check) | 111 ps, 55.5 ps | 78.8 ps, 18.3 ps | 80.9 ps, 17.4 ps |
+| setup at SS, hold at FF (sign-off) | 0 ps | +20.5 ps, TNS 0; +5.5 ps (an SRAM address input, estimate) | +22.3 ps; +1.5 ps |
+| slew, capacitance, fanout (sign-off) | Liberty and SDC limits | pass (worst slew 270.6 ps at SS) | **missed**: 2 pins at 320.3 ps against 320 ps at FF |
+| power at TT, static IR drop | computed, 3% per rail | 69.82 mW (clock 13.82); 1.47% VDD, 1.63% VSS | 69.81 mW; the same |
+| routing, DRC, LVS, frozen logic and pins | 0, 0, pass, pass | 0; 0 on sign-off's 109 of 544 windows; pass; pass | the same |
+| clock-pin slew at TT (sign-off) | 60 ps | 43.8 ps | 43.7 ps |
+| utilization, SLVT share (own check) | 54 +- 1%, at most 35% | 54.3%, 6.6% | 54.2%, 6.6% |
+| core_clk insertion at SS (own check) | 333 ps | 304.8 ps (226.8/259.2 min/mean); SRAMs up to 275.0 ps; 199.8 ps at FF | 305.2 ps |
+| core_clk skew, SRAM offset at SS (own check) | 111 ps, 55.5 ps | 78.0 ps, 16.8 ps | 78.8 ps, 18.3 ps |
 | pin comparison with A0, scan shift (own checks) | pass | pass (14 of 14), 26 of 26 chains | the same |
-| B0's detailed route | fits 47 GB without swap | 1 h 28.4 min, peak 40.9 GB | 1 h 13.5 min, 39.2 GB |
-| `make signoff` wall time | 6.5 h at 15 cores | 5 h 05 min 39 s from A0's tree stage on | 4 h 56 min 52 s whole |
+| B0's detailed route | fits 47 GB without swap | 1 h 24.6 min, peak 40.2 GB | 1 h 28.4 min, 40.9 GB |
+| `make signoff` wall time | 6.5 h at 15 cores | 3 h 12 min 15 s from A0's ECO stage on | 5 h 05 min 39 s from A0's tree stage on |
 
 ## Closed and open
 
@@ -132,8 +131,15 @@ Closed at this commit:
   SRAM clock buffers, scan enable tree, scan port buffers), port register
   balancing and repair hooks (flow/)
 - the timing ECO stage on the routed database (`make eco`, flow/eco.tcl):
-  its swap mode mends setup on the routed layout to a 15 ps margin (r32:
-  A0 +7.2 to +19.7 ps, 19 swaps; r31: -24.9 to +15.3 ps, 699 swaps)
+  its swap mode mends setup on the routed layout to a 15 ps margin (r33:
+  A0 +7.2 to +19.7 ps, 19 swaps; B0 +1.3 to +20.5 ps, 33 swaps), and
+  slows cells on paths under 15 ps of hold where their setup slack allows
+  (commit 1ef6648; r33: A0 hold at FF on the stage's extraction +10.3 to
+  +13.2 ps with 9 swaps, sign-off +11.7 ps against r32's +7.2 ps)
+- B0's slew: the repair after global routing aims 35% under each slew
+  limit in B0 (commit 1ef6648). r32's routed net13104 read 322 ps at FF
+  against 228 ps on the global route's estimate; r33's B0 passes with a
+  worst routed slew of 270.6 ps
 - release 1.0: `make signoff` of both steppings run whole as one command
   from a clean checkout of commit 2d977d7 (run r30, 4 h 56 min 52 s at 15
   cores, peak 40.2 GB, no swap), with SIGNOFF PASS for mme and mme_b0
@@ -143,30 +149,31 @@ Closed at this commit:
   chain border nearest the centre of the lane band (core_clk at 171.228
   um), held by the floorplan check's `pin_spans` (commits 52cde5d and
   74f76b5)
-- the core_clk insertion limit of 333 ps at SS (r32: A0 314.4 ps, B0
-  305.2 ps; r31: A0 303.2 ps), with BUFx16f tree levels and the trunk
-  on M6 and M7 (commit 9e9d026, run r29)
+- the core_clk insertion limit of 333 ps at SS (r33: A0 314.4 ps, B0
+  304.8 ps; r31: A0 303.2 ps), with BUFx16f tree levels and the trunk
+  on M6 and M7 (commit 9e9d026, run r29). A0's latest registers (310 to
+  314.4 ps) are lane 0's and lane 1's bank 0 read data registers on three
+  of the BUFx4 leaves for far registers (r33)
 - clock-pin slew at TT: after the tree, a register more than 25 um from
   its leaf buffer moves to a near leaf of its own root or gets a BUFx4 leaf
   beside it (commit b79dc96); r31's A0 missed the 60 ps limit on one such
-  register (64.6 ps), r32's A0 reads 41.8 ps
+  register (64.6 ps), r33's A0 reads 41.8 ps and B0 43.8 ps
 - stepping B0's plan (specification section 8), its refit from A0's
   database by least squared distance from targets pressed evenly over the
   lane and east bands (eco/, commit b79dc96), its route, finish, ECO and
-  sign-off configuration, and the pin comparison with A0 (r32: 14 of 14);
+  sign-off configuration, and the pin comparison with A0 (r33: 14 of 14);
   the refit's check of the start database's clock gates against the
   synthesized netlist (commit 3c2bdbd)
-- hand-off views of both steppings from r32's final databases (`make views
+- hand-off views of both steppings from r33's final databases (`make views
   STEPPING=a0` and `STEPPING=b0`, exit status 0; integration notes,
   sections 2.6 and 5.1); pin tables with coordinates (doc/pins_a0.csv and
-  doc/pins_b0.csv, from r32)
+  doc/pins_b0.csv, from r33)
 - the detailed router's memory: the M1-M2 rail vias of the grid held 13 GB
   of it (run r25); at one cut every 0.54 um each route peaks at about
   39.2 GB without swap (run r30)
 - CI in about 13 to 21 minutes (run r16; `make ci` on a clean clone of
-  commit b79dc96 with an empty HOME: 8 passed, 0 failed, 21 min 06 s,
-  beside A0's detailed route; the commits after it change documents and
-  runs/ only)
+  commit 1ef6648 with an empty HOME: 8 passed, 0 failed, 19 min 06 s,
+  beside run r33; the commits after it change documents and runs/ only)
 - own checks: four-state reset simulation, scan shift through every chain,
   utilization against the stepping's target, SLVT share and clock figures,
   floorplan and scan check, and the pin comparison between the steppings
@@ -182,27 +189,31 @@ Open, with the reasons in runs/ and the pending items in signoff/pending:
   against the 75,000 that it allows (`mme:size` and `mme_b0:size`
   pending; specification, section 3). No logic is removed to meet it, so
   no run of this design can end in SIGNOFF PASS
-- B0's slew at FF: two inputs (`_221246_/B`, `_221277_/B`) read 320.3 ps
-  against 320 ps at sign-off (r32). The ECO stage's default mode found
-  no faster flavour of their driver; its routed mode, which could buffer
-  the net, was not run. Not mended
 - no `make signoff` of the present flow has run from an empty build
-  folder: r32 took r31's synthesis and placement results, whose inputs did
-  not change, and ran from A0's tree stage on
-- hold at FF is under the +8.0 ps margin that the project keeps, though
-  positive: A0 +7.2 ps (r32: the input `sol_volt_machine[0]` to its port
-   register), B0 +1.5 ps (the same path). Not mended; a threshold-voltage swap for hold in the
-  ECO stage is an idea, not built
+  folder: r33 took r32's A0 flow results up to the final database before
+  the ECO stage, whose inputs did not change, and ran from A0's ECO stage
+  on (r32 in turn took r31's synthesis and placement results)
+- B0's hold at FF is +5.5 ps at sign-off (r33), on a register to an SRAM
+  address input whose timing view is typical only, below the
+  specification's A0 estimate of +8.0 ps (run r12). On the ECO stage's own
+  extraction B0's worst hold stayed at -0.7 ps through the hold swaps, on
+  the input `sol_volt_machine[0]`, whose two buffers are already of the
+  slowest flavour and whose register is clocked 43.8 ps after the port's
+  reference; sign-off reads that path at +5.5 ps or more. Mending it needs
+  a buffer or a tree move, so the routed ECO mode or the tree stage
+- A0 keeps the 25% slew margin at global routing; its worst routed slew
+  is 302.9 ps at SS (r33), 17.1 ps under the limit. B0's 35% was not
+  applied to A0, because that rebuilds A0 from its placement
 - the ECO stage's routed mode (`ECO_ROUTE=1`) passes its DRT-1231 stop on
   retry but has not converged (run r15: 4,292 router violations in its third
   pass when it was stopped); not retried since
-- DRC windows: r32's layouts are clean on the windows of sign-off's own
+- DRC windows: r33's layouts are clean on the windows of sign-off's own
   draw (A0 116 of 578, B0 109 of 544); no further seeds were drawn on them.
   r31's A0 was clean on 302 of 578 with seeds 1 to 3. The other windows
   have not been checked
 - the latest core_clk registers of r29 and r30 sat under the lane and trig
   gate clones of 142 to 144 registers, whose ICGx5 drives its leaf buffers
-  with about 110 ps of slew at SS (r29); r32's A0 skew at SS is 87.9 ps
+  with about 110 ps of slew at SS (r29); r33's A0 skew at SS is 87.9 ps
   against 111 ps (r31: 77.9 ps). Cloning at 75 registers (trial t5 of r29) left three
   gates 17 to 32 ps late at their clock pins (cause not traced) and was
   not adopted
@@ -256,7 +267,9 @@ parts go to build/release/. It ran whole in run r28 (5 h 54.5 min at 15
 cores) and in the release run r30 (4 h 56 min 52 s at 15 cores). In run
 r31 (commit 52cde5d) it ran A0 whole and stopped in B0's refit after 3 h
 10 min 45 s. In run r32 (commit b79dc96) it ran from A0's tree stage on,
-with r31's placement results in the build folder, in 5 h 05 min 39 s.
+with r31's placement results in the build folder, in 5 h 05 min 39 s, and
+in run r33 (commit 1ef6648) from A0's ECO stage on, with r32's A0 flow
+results, in 3 h 12 min 15 s.
 
 The own checks that need a layout were each seen to fail on a bad input:
 `make scan-shift-broken` on a netlist with one link of chain 7 cut (it
