@@ -268,7 +268,8 @@ static IR drop                  1.47% VDD, 1.63% VSS of the 3% per rail
                                 budget (estimate)
 utilization, SLVT share         54.3%, 6.6%
 sign-off verdict                SIGNOFF OPEN mme_b0: 28 passed; open: size
-DRC windows checked             109 of 544, 0 violations (sign-off's draw)
+DRC windows checked             280 of 544, 0 violations (sign-off's draw
+                                and seeds 1 to 3)
 =============================== ==========================================
 
 B0's timing models (run r33), as in 2.6: insertion of a rising edge from

@@ -218,7 +218,17 @@ changes flavours only; B0's is mme_r33_b0_route.png. ``make ci`` on a clean
 clone of 1ef6648 with an empty HOME passed (8 passed, 0 failed, 19 min 06
 s, beside A0's GDS merge and ECO stage and B0's refit).
 
-Not done: no DRC seeds were drawn on this run's layouts, the run did not
-start from an empty build folder, and A0 keeps the 25% slew margin at
+After the run, ``signoff run signoff/mme.toml --only drc --seed N`` and the
+same for ``mme_b0``, with N = 1, 2 and 3 and their own ``--out`` folders,
+passed each on this run's final databases (0 violations). Counted by the
+centres of their windows on the deck's grid, sign-off's draw and the three
+seeds cover 301 of A0's 578 windows (116, 84, 58 and 43 new) and 280 of
+B0's 544 (109, 77, 53 and 41 new). The others have not been checked.
+``make ci`` on a clean clone of 9855aec (the record's first commit) with
+an empty HOME passed too (8 passed, 0 failed, 17 min 10 s, beside the DRC
+seeds' first runs).
+
+Not done: the run did not start from an empty build folder, and A0 keeps
+the 25% slew margin at
 global routing (its worst routed slew is 302.9 ps at SS, 17.1 ps under
 the limit), because changing it would rebuild A0 from its placement.

@@ -127,8 +127,9 @@ r33_make_signoff.rst (``make signoff`` of commit 1ef6648 from A0's ECO
 stage on, with r32's A0 flow results: threshold-voltage swaps for hold in
 the ECO stage, B0's slew margin at global routing after a trace of r32's
 B0 slew miss, and the registers that set A0's insertion maximum; both
-steppings end in SIGNOFF OPEN with the size as the only open item; rows
-r33 and r33b give sign-off's extracted slacks).
+steppings end in SIGNOFF OPEN with the size as the only open item; DRC
+seeds 1 to 3 on both layouts; rows r33 and r33b give sign-off's extracted
+slacks).
 Run r15's slacks are the ECO stage's own after its repair, on r12's
 extracted parasitics, before the route.
 

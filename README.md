@@ -56,7 +56,7 @@ swaps:
 | hold at SS and FF, extracted (sign-off) | 0 ps | +38.2 ps at SS, +11.7 ps at FF | +33.1 ps, +7.2 ps |
 | shift mode setup at SS (sign-off) | 0 ps | +728.3 ps | the same |
 | clock-pin slew at TT (sign-off) | 60 ps | 41.8 ps | the same |
-| routing and DRC (sign-off) | 0 | 0 router violations; 0 DRC violations on the 116 of 578 windows that the deck ran | the same |
+| routing and DRC (sign-off) | 0 | 0 router violations; 0 DRC violations on the 116 of 578 windows that the deck ran, and on 301 of 578 with seeds 1 to 3 | 0 on 116 of 578 |
 | LVS (sign-off) | pass | pass (metal and vias traced to the cells' pins; the kit has no device-level deck) | pass |
 | equivalence, RTL comparison, gate-level runs (sign-off) | pass | pass; 24 of 24 gate-level runs | the same |
 | slew, capacitance, fanout (sign-off) | Liberty and SDC limits | pass (worst slew 302.9 ps at SS, 17.1 ps under the limit) | pass |
@@ -89,7 +89,7 @@ against run r32 (commit b79dc96):
 | setup at SS, hold at FF (sign-off) | 0 ps | +20.5 ps, TNS 0; +5.5 ps (an SRAM address input, estimate) | +22.3 ps; +1.5 ps |
 | slew, capacitance, fanout (sign-off) | Liberty and SDC limits | pass (worst slew 270.6 ps at SS) | **missed**: 2 pins at 320.3 ps against 320 ps at FF |
 | power at TT, static IR drop | computed, 3% per rail | 69.82 mW (clock 13.82); 1.47% VDD, 1.63% VSS | 69.81 mW; the same |
-| routing, DRC, LVS, frozen logic and pins | 0, 0, pass, pass | 0; 0 on sign-off's 109 of 544 windows; pass; pass | the same |
+| routing, DRC, LVS, frozen logic and pins | 0, 0, pass, pass | 0; 0 on sign-off's 109 of 544 windows, and on 280 of 544 with seeds 1 to 3; pass; pass | 0; 0 on 109 of 544; pass; pass |
 | clock-pin slew at TT (sign-off) | 60 ps | 43.8 ps | 43.7 ps |
 | utilization, SLVT share (own check) | 54 +- 1%, at most 35% | 54.3%, 6.6% | 54.2%, 6.6% |
 | core_clk insertion at SS (own check) | 333 ps | 304.8 ps (226.8/259.2 min/mean); SRAMs up to 275.0 ps; 199.8 ps at FF | 305.2 ps |
@@ -172,8 +172,8 @@ Closed at this commit:
   of it (run r25); at one cut every 0.54 um each route peaks at about
   39.2 GB without swap (run r30)
 - CI in about 13 to 21 minutes (run r16; `make ci` on a clean clone of
-  commit 1ef6648 with an empty HOME: 8 passed, 0 failed, 19 min 06 s,
-  beside run r33; the commits after it change documents and runs/ only)
+  commit 9855aec with an empty HOME: 8 passed, 0 failed, 17 min 10 s;
+  the commits after it change documents and runs/ only)
 - own checks: four-state reset simulation, scan shift through every chain,
   utilization against the stepping's target, SLVT share and clock figures,
   floorplan and scan check, and the pin comparison between the steppings
@@ -208,9 +208,8 @@ Open, with the reasons in runs/ and the pending items in signoff/pending:
   retry but has not converged (run r15: 4,292 router violations in its third
   pass when it was stopped); not retried since
 - DRC windows: r33's layouts are clean on the windows of sign-off's own
-  draw (A0 116 of 578, B0 109 of 544); no further seeds were drawn on them.
-  r31's A0 was clean on 302 of 578 with seeds 1 to 3. The other windows
-  have not been checked
+  draw and of seeds 1 to 3 (A0 301 of 578, B0 280 of 544 windows). The
+  other windows have not been checked
 - the latest core_clk registers of r29 and r30 sat under the lane and trig
   gate clones of 142 to 144 registers, whose ICGx5 drives its leaf buffers
   with about 110 ps of slew at SS (r29); r33's A0 skew at SS is 87.9 ps
