@@ -60,6 +60,8 @@ r32   make signoff, b79dc96, A0 sign-off run     +19.7        0          +7.2   
 r32b  make signoff, b79dc96, B0 sign-off run     +22.3        0          +1.5    0        0     21,491
 r33   make signoff, 1ef6648, A0 sign-off run     +19.7        0          +11.7   0        0     21,481
 r33b  make signoff, 1ef6648, B0 sign-off run     +20.5        0          +5.5    0        0     21,513
+r34   make signoff, 933b200, A0 sign-off run     +19.7        0          +11.7   0        0     21,481
+r34b  make signoff, 933b200, B0 sign-off run     +19.4        0          +5.6    0        0     21,513
 ===== ========================= ================ ============ ========== ======= ======== ===== ============
 
 Run r05 is the mutant check of the bench, with no flow run. Run r08's
@@ -129,7 +131,11 @@ the ECO stage, B0's slew margin at global routing after a trace of r32's
 B0 slew miss, and the registers that set A0's insertion maximum; both
 steppings end in SIGNOFF OPEN with the size as the only open item; DRC
 seeds 1 to 3 on both layouts; rows r33 and r33b give sign-off's extracted
-slacks).
+slacks) and r34_make_signoff.rst (``make signoff`` of commit 933b200 from
+an empty build folder, run whole: every A0 database with the MD5 sum of
+r33's and A0's sign-off report equal to r33's; B0 a layout of its own from
+its route guides on; both steppings end in SIGNOFF OPEN with the size as
+the only open item; rows r34 and r34b give sign-off's extracted slacks).
 Run r15's slacks are the ECO stage's own after its repair, on r12's
 extracted parasitics, before the route.
 
@@ -154,6 +160,6 @@ stepping B0 of run r29 after its ECO stage, mme_r29_route.png shows A0
 of run r29 after its ECO stage, which is also A0 of run r30 (the same
 database), and mme_r30_b0_route.png shows stepping B0 of run r30 after
 its ECO stage, and mme_r31_route.png shows A0 of run r31 after its ECO
-stage, mme_r32_route.png shows A0 of runs r32 and r33 (the same layout),
-and mme_r32_b0_route.png and mme_r33_b0_route.png show stepping B0 of runs
-r32 and r33 after their ECO stages.
+stage, mme_r32_route.png shows A0 of runs r32, r33 and r34 (the same layout),
+and mme_r32_b0_route.png, mme_r33_b0_route.png and mme_r34_b0_route.png
+show stepping B0 of runs r32, r33 and r34 after their ECO stages.

@@ -28,12 +28,12 @@ mme_b0,core_area_um2,51677.5
 mme_b0,die_area_um2,53535.9
 mme_b0,excepted_endpoints,340
 mme_b0,exceptions,14
-mme_b0,hold_slack_ns,0.005481
+mme_b0,hold_slack_ns,0.005573
 mme_b0,max_delays_ns,1.111
 mme_b0,period_ns,1.111
-mme_b0,power_mw,69.8153
-mme_b0,setup_slack_ns,0.020483
+mme_b0,power_mw,69.807
+mme_b0,setup_slack_ns,0.019353
 mme_b0,step_cycles,432
 mme_b0,synth_cells,141672
 mme_b0,timed_endpoints,81996
-mme_b0,wire_length_um,947994
+mme_b0,wire_length_um,948104

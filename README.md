@@ -8,7 +8,7 @@ machines' currents, torque, speed and angle. It is an ASAP7 block timed at
 900 MHz at the SS corner (0.63 V, 100 C), with ten SRAM macros, hardened flat
 as the level `mme`.
 
-![mme (stepping A0) after detailed routing and the ECO stage, run r32 (commit b79dc96); run r33 (commit 1ef6648) has the same layout](runs/mme_r32_route.png)
+![mme (stepping A0) after detailed routing and the ECO stage, run r32 (commit b79dc96); runs r33 (commit 1ef6648) and r34 (commit 933b200) have the same database](runs/mme_r32_route.png)
 
 ## Status
 
@@ -29,10 +29,17 @@ threshold-voltage swaps for hold to the ECO stage and has B0's repair
 after global routing aim 35% under each slew limit (r32's B0 missed the
 slew limit on one routed net by 0.3 ps).
 
-- A0: "SIGNOFF OPEN mme (not signed off): 27 passed; open: size". Every
+Run r34 is the same command of commit 933b200, whose flow is that of
+1ef6648, run whole on a clean clone with an empty build folder in 5 h 34
+min 26 s (runs/r34_make_signoff.rst). Every A0 database, from synthesis to
+the ECO stage, has the MD5 sum of r33's, and A0's sign-off report equals
+r33's. B0's placement and netlist after global routing are r33's, but its
+route guides differ in a few nets, so its routed layout is its own.
+
+- A0 (r33 and r34): "SIGNOFF OPEN mme (not signed off): 27 passed; open: size". Every
   own script passed: scan shift through all 26 chains, the four-state
   reset check and the final checks.
-- B0: "SIGNOFF OPEN mme_b0 (not signed off): 28 passed; open: size".
+- B0 (r33 and r34): "SIGNOFF OPEN mme_b0 (not signed off): 28 passed; open: size".
   Every own script passed: scan shift, final checks and the pin
   comparison with A0 (14 of 14).
 
@@ -42,8 +49,8 @@ control bank access that met a swap strobe in its decode cycle reached the
 wrong bank, and a strobe or torque update at the last edge of the
 synchronized core reset took effect. The A0 outline of 330 x 165 um (die
 333.99 x 168.75 um, 56,361 um2) is fixed in flow/config.mk
-(specification, section 7.1). Every figure below is from run r33 unless
-its row names another source.
+(specification, section 7.1). Every A0 figure below is from run r33,
+and equals run r34's, unless its row names another source.
 
 Stepping A0, run r33 (commit 1ef6648), against run r32 (commit b79dc96).
 Both runs share A0's flow results; r33 differs in the ECO stage's hold
@@ -79,24 +86,24 @@ swaps:
 | SRAM clock from the register mean (own check) | at most 55.5 ps | 20.5 ps at SS, 14.1 ps at FF | the same |
 | detailed route memory | fits 47 GB without swap | 40.9 GB peak (r32's route) | 40.9 GB |
 
-Stepping B0, run r33 (commit 1ef6648, refitted from run r33's A0),
-against run r32 (commit b79dc96):
+Stepping B0, run r34 (commit 933b200, refitted from run r34's A0, which
+is r33's), against run r33 (commit 1ef6648):
 
-| target | limit | r33 | r32 |
+| target | limit | r34 | r33 |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN mme_b0: 28 passed; open: size (recorded) | SIGNOFF FAIL mme_b0: 27 passed; failed: electrical; open: size |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN mme_b0: 28 passed; open: size (recorded) | the same |
 | die area | at most 0.95 of A0 (53,543 um2) and 56,361 um2 | 53,536 um2 (317.25 x 168.75 um) | the same |
-| setup at SS, hold at FF (sign-off) | 0 ps | +20.5 ps, TNS 0; +5.5 ps (an SRAM address input, estimate) | +22.3 ps; +1.5 ps |
-| slew, capacitance, fanout (sign-off) | Liberty and SDC limits | pass (worst slew 270.6 ps at SS) | **missed**: 2 pins at 320.3 ps against 320 ps at FF |
-| power at TT, static IR drop | computed, 3% per rail | 69.82 mW (clock 13.82); 1.47% VDD, 1.63% VSS | 69.81 mW; the same |
-| routing, DRC, LVS, frozen logic and pins | 0, 0, pass, pass | 0; 0 on sign-off's 109 of 544 windows, and on 280 of 544 with seeds 1 to 3; pass; pass | 0; 0 on 109 of 544; pass; pass |
-| clock-pin slew at TT (sign-off) | 60 ps | 43.8 ps | 43.7 ps |
-| utilization, SLVT share (own check) | 54 +- 1%, at most 35% | 54.3%, 6.6% | 54.2%, 6.6% |
-| core_clk insertion at SS (own check) | 333 ps | 304.8 ps (226.8/259.2 min/mean); SRAMs up to 275.0 ps; 199.8 ps at FF | 305.2 ps |
-| core_clk skew, SRAM offset at SS (own check) | 111 ps, 55.5 ps | 78.0 ps, 16.8 ps | 78.8 ps, 18.3 ps |
+| setup at SS, hold at FF (sign-off) | 0 ps | +19.4 ps, TNS 0; +5.6 ps (an SRAM address input, estimate) | +20.5 ps; +5.5 ps |
+| slew, capacitance, fanout (sign-off) | Liberty and SDC limits | pass (worst slew 274.2 ps at SS) | pass (270.6 ps) |
+| power at TT, static IR drop | computed, 3% per rail | 69.81 mW (clock 13.81); 1.47% VDD, 1.63% VSS | 69.82 mW; the same |
+| routing, DRC, LVS, frozen logic and pins | 0, 0, pass, pass | 0; 0 on sign-off's 109 of 544 windows; pass; pass | 0; 0 on 109 of 544, and on 280 of 544 with seeds 1 to 3; pass; pass |
+| clock-pin slew at TT (sign-off) | 60 ps | 44.0 ps | 43.8 ps |
+| utilization, SLVT share (own check) | 54 +- 1%, at most 35% | 54.3%, 6.6% | the same |
+| core_clk insertion at SS (own check) | 333 ps | 305.8 ps (226.4/258.8 min/mean); SRAMs up to 275.6 ps; 200.4 ps at FF | 304.8 ps |
+| core_clk skew, SRAM offset at SS (own check) | 111 ps, 55.5 ps | 79.4 ps, 17.1 ps | 78.0 ps, 16.8 ps |
 | pin comparison with A0, scan shift (own checks) | pass | pass (14 of 14), 26 of 26 chains | the same |
-| B0's detailed route | fits 47 GB without swap | 1 h 24.6 min, peak 40.2 GB | 1 h 28.4 min, 40.9 GB |
-| `make signoff` wall time | 6.5 h at 15 cores | 3 h 12 min 15 s from A0's ECO stage on | 5 h 05 min 39 s from A0's tree stage on |
+| B0's detailed route | fits 47 GB without swap | 1 h 06.9 min, peak 41.0 GB | 1 h 24.6 min, 40.2 GB |
+| `make signoff` wall time | 6.5 h at 15 cores | 5 h 34 min 26 s from an empty build folder | 3 h 12 min 15 s from A0's ECO stage on |
 
 ## Closed and open
 
@@ -145,6 +152,12 @@ Closed at this commit:
   cores, peak 40.2 GB, no swap), with SIGNOFF PASS for mme and mme_b0
   against the earlier limits (`cells = 282000`), on the RTL with the two
   faults that 52cde5d mends
+- `make signoff` of the present flow run whole from an empty build
+  folder (run r34, commit 933b200, 5 h 34 min 26 s at 15 cores, peak
+  41.3 GB, no swap): "A0 steps: pass, B0 flow: pass, B0 steps: pass",
+  with SIGNOFF OPEN for mme and mme_b0, the size the only open item in
+  each, and every own script passing; A0's databases have the MD5 sums
+  of r33's
 - north and south pins at fractions of A0's core width, the clock at the
   chain border nearest the centre of the lane band (core_clk at 171.228
   um), held by the floorplan check's `pin_spans` (commits 52cde5d and
@@ -189,15 +202,18 @@ Open, with the reasons in runs/ and the pending items in signoff/pending:
   against the 75,000 that it allows (`mme:size` and `mme_b0:size`
   pending; specification, section 3). No logic is removed to meet it, so
   no run of this design can end in SIGNOFF PASS
-- no `make signoff` of the present flow has run from an empty build
-  folder: r33 took r32's A0 flow results up to the final database before
-  the ECO stage, whose inputs did not change, and ran from A0's ECO stage
-  on (r32 in turn took r31's synthesis and placement results)
-- B0's hold at FF is +5.5 ps at sign-off (r33), on a register to an SRAM
+- r34's B0 is not r33's: the refit's database differs from r33's in
+  1,888 bytes while its DEF is the same, and the global route guides
+  differ in a few nets (cause not traced). A0's stages repeat byte for
+  byte. The integration notes' B0 views, the pin tables and the DRC
+  seeds are r33's; r34's B0 pins are at r33's places (pin comparison,
+  same refit DEF)
+- B0's hold at FF is +5.6 ps at sign-off (r34; r33 +5.5 ps), on a register to an SRAM
   address input whose timing view is typical only, below the
   specification's A0 estimate of +8.0 ps (run r12). On the ECO stage's own
-  extraction B0's worst hold stayed at -0.7 ps through the hold swaps, on
-  the input `sol_volt_machine[0]`, whose two buffers are already of the
+  extraction B0's worst hold stayed at -0.7 ps in r33 and -2.1 ps in r34
+  through the hold swaps; in r33 that was the input `sol_volt_machine[0]`
+  (r34's path was not traced), whose two buffers are already of the
   slowest flavour and whose register is clocked 43.8 ps after the port's
   reference; sign-off reads that path at +5.5 ps or more. Mending it needs
   a buffer or a tree move, so the routed ECO mode or the tree stage
@@ -208,8 +224,10 @@ Open, with the reasons in runs/ and the pending items in signoff/pending:
   retry but has not converged (run r15: 4,292 router violations in its third
   pass when it was stopped); not retried since
 - DRC windows: r33's layouts are clean on the windows of sign-off's own
-  draw and of seeds 1 to 3 (A0 301 of 578, B0 280 of 544 windows). The
-  other windows have not been checked
+  draw and of seeds 1 to 3 (A0 301 of 578, B0 280 of 544 windows); A0 of
+  r34 is r33's database, and r34's B0 is clean on sign-off's own 109 of
+  544 windows, with no seeds drawn. The other windows have not been
+  checked
 - the latest core_clk registers of r29 and r30 sat under the lane and trig
   gate clones of 142 to 144 registers, whose ICGx5 drives its leaf buffers
   with about 110 ps of slew at SS (r29); r33's A0 skew at SS is 87.9 ps
@@ -268,7 +286,8 @@ r31 (commit 52cde5d) it ran A0 whole and stopped in B0's refit after 3 h
 10 min 45 s. In run r32 (commit b79dc96) it ran from A0's tree stage on,
 with r31's placement results in the build folder, in 5 h 05 min 39 s, and
 in run r33 (commit 1ef6648) from A0's ECO stage on, with r32's A0 flow
-results, in 3 h 12 min 15 s.
+results, in 3 h 12 min 15 s. Run r34 (commit 933b200) ran it whole from
+an empty build folder in 5 h 34 min 26 s.
 
 The own checks that need a layout were each seen to fail on a bad input:
 `make scan-shift-broken` on a netlist with one link of chain 7 cut (it
